@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Rows R1 to R12 come from that review and rows S1 to S5 from a second
+reading of the plan. Every fault was fixed in the plan before the RTL was
+written, and the specification describes the fixed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - GSM. A GMSK sample carries a rotation of j^n. A real pseudo-inverse
+       applied to the raw samples of a one-path channel (h = 1) gives taps
+       of 0.09, 0.56, 0 and 0.25 instead of 1, 0, 0 and 0, and the rebuild
+       fails the same way.
+     - serious
+     - The lanes multiply GSM sample n by j^-n, and the residual unit reads
+       the samples through the same derotation, so the pseudo-inverse stays
+       real.
+     - bench run gsm (rotated one-path and multipath channels, every TSC)
+   * - R2
+     - Taps rounded at a fixed scale while the input shift is
+       programmable. At SHIFT 6 instead of 5 the taps are halved, the
+       rebuild subtracts half the signal, and lag 0 is all signal.
+     - serious
+     - Taps are rounded at 18 - SHIFT bits, with SHIFT taken at slot start,
+       so they are in sample units at every shift.
+     - bench run td_modes (one input at several SHIFT values, same lags and
+       whitening)
+   * - R3
+     - Windows closer than about 17,300 cycles. The next slot's correlation
+       reads CAP port B in 129 of 130 cycles while the rebuild reads the
+       other bank through the same port.
+     - serious
+     - The next slot starts after the residual unit has read the last
+       sample, and the bank is released then. Back to back a slot holds the
+       port for about 21,100 cycles at LANES = 2.
+     - bench run workload (windows arriving during the rebuild), with an
+       assertion of one user per port and cycle
+   * - R4
+     - dfe_rst_n alone while the core reads bank 0. Both banks were freed,
+       a new window was written into bank 0 under the running slot, and the
+       late acknowledge freed it unprocessed. A reset at beat 100 of 144
+       left a 44-beat window over stale data.
+     - blocker
+     - After a dfe reset the capture side holds a bank until the core's
+       busy and ack for it are both low. Cut windows and windows shorter
+       than OFFSET + 128 (OFFSET + 26 in GSM) are dropped and counted.
+     - bench runs reset_dfe and windows
+   * - R5
+     - START passed as a toggle. core_rst_n alone cleared the core's copy
+       and the command ran again after release. axil_rst_n alone cleared
+       the toggle asynchronously, and the core ran a command that software
+       never wrote.
+     - serious
+     - START is a request level that the core acknowledges. Registers that
+       feed another domain are reset on their own clock edge, and a reset
+       of either side cancels a pending START.
+     - bench runs reset_core and reset_axil (after a START and mid-slot,
+       with an access in the first cycle after release)
+   * - R6
+     - The codes are axil_clk registers read for about 13,000 cycles of a
+       slot. axil_rst_n at slot cycle 5,000, or a code write during a slot,
+       changed the chips in mid-pass.
+     - serious
+     - The core copies the 128 chips of the selected code at slot start
+       with the other settings.
+     - bench runs td_modes (code writes during a slot) and reset_axil
+   * - R7
+     - core_rst_n at word 100 of a 266-word record. m_axis_tvalid falls
+       without tlast, and the joint detector joins the stub to the next
+       record.
+     - serious
+     - core_rst_n must be asserted together with the joint detector's input
+       reset, and no word of a cut record is sent after release. The
+       integration notes repeat the rule.
+     - bench run reset_core (mid-record with tready low)
+   * - R8
+     - Both banks full while the joint detector stalls, then core_rst_n. The
+       core cannot tell which window is older and may send slot N + 1
+       before slot N.
+     - minor
+     - A 2-bit sequence number crosses with the window length, and after a
+       core reset pending windows are taken oldest first.
+     - bench runs reset_core (both banks full) and backpressure
+   * - R9
+     - Cell estimate. 28 multipliers of at least 630 cells each (the PDK
+       has no full-adder cell) put LANES = 2 near 40,000 cells and
+       LANES = 3 above 41,000, so no lane count met both 32,000 cells and
+       34,000 cycles.
+     - serious
+     - The lanes' multipliers are the only multipliers, and the residual
+       lags and the fit borrow them. The estimate counts clock buffers,
+       hold cells and repair buffers.
+     - trial synthesis record in runs/ (cells by unit, LANES chosen)
+   * - R10
+     - The outline gave 56% with no room for macro keep-outs. With 20 um
+       keep-outs the placer saw 62%, with 40 um 71%.
+     - serious
+     - Start utilization counts the core area left after the macros and
+       their 20 um keep-outs, which gives a core of 1,833 by 1,146 um.
+     - floorplan check
+   * - R11
+     - A base closed at 8.98 ns leaves its multiply-accumulate cones between
+       0 and 0.29 ns of slack. At 8.68 ns about 320 accumulator endpoints
+       fail, more than the 2% of instances that one ECO round may resize.
+     - serious
+     - Synthesis and timing repair up to the clock tree work against
+       8.68 ns, and the routed base is closed and signed off at
+       111.36 MHz.
+     - run records in runs/ (placed and clock tree timing at both periods)
+       and the ECO round records
+   * - R12
+     - Clock gates that synthesis infers map to sg13g2_lgcp_1, which has no
+       test pin. In shift a gate whose enable is 0 stops its flops and
+       breaks the chain.
+     - minor
+     - Every clock gate is sg13g2_slgcp_1 with SCE on scan_en, inferred
+       gates included.
+     - floorplan check (clock gate cells) and the scan shift simulation
+   * - S1
+     - The GSM residual took samples 0 to 25. Samples 0 to 6 depend on the
+       unknown data symbols ahead of the training sequence, so the residual
+       held signal and the whitening fit would whiten the signal.
+     - serious
+     - The pseudo-inverse works on samples 7 to 22 and the residual and
+       lags on samples 7 to 25, as the interface states.
+     - bench run gsm (random data symbols ahead of the training sequence)
+   * - S2
+     - A mode written during a slot reached the previous slot's record,
+       because every stage read one shared set of slot registers, which the
+       next slot start overwrote while the record was being finished.
+     - serious
+     - The estimator's slot registers, the residual and fit stage and the
+       output stage each keep their own copy of the settings they use.
+     - bench run td_modes (mode and settings written during a slot)
+   * - S3
+     - dfe_rst_n alone while a complete window waited for the core. The
+       reset cleared the request, and the window was lost.
+     - serious
+     - The core copies length and order and raises busy as soon as it sees
+       a request, and the request stays high until that slot starts.
+     - bench runs reset_dfe and reset_random
+   * - S4
+     - After a dfe reset the rest of a cut packet was accepted as a whole
+       window.
+     - serious
+     - s_axis_tuser marks the first beat of a window, and the capture side
+       discards beats until one carries it.
+     - bench runs reset_dfe and windows
+   * - S5
+     - Paths between core_clk and axil_clk had no allowance for skew
+       between the two clock pins, so skew at the top could break setup or
+       hold at the crossing registers.
+     - serious
+     - 150 ps is added to the setup and hold uncertainty between the two
+       clocks, and the integration notes state the limit.
+     - sign-off timing of both revisions, between core_clk and axil_clk

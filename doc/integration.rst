@@ -1,0 +1,158 @@
+=================
+Integration notes
+=================
+
+The channel estimator is delivered as one hard block, ``che``, in two
+revisions with the same outline, pins and power grid. The top level connects
+it to the digital front-end (sample stream), the joint detector (result
+stream) and the register interconnect (AXI4-Lite). The ports and their
+budgets are given in Channel estimator interface, section Ports.
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Revision
+     - core_clk
+     - axil_clk
+     - Made by
+   * - Base
+     - 111.36 MHz
+     - 55.68 MHz
+     - the full flow, signed off at 8.9799 ns
+   * - ECO
+     - 115.2 MHz
+     - 57.6 MHz
+     - timing ECO rounds on the routed base, signed off at 8.6806 ns
+
+dfe_clk is 20.48 MHz in both. The ECO revision keeps the RTL, netlist
+function, outline, pins, macros, power grid and clock tree of the base. Each
+round resizes at most 2% of the instances, adds at most 400 cells and moves
+at most 1,000, and is proved equivalent to the frozen netlist. Port budgets
+are the same fractions of the clock period in both revisions.
+
+Clocks
+======
+
+core_clk and axil_clk enter at the south edge and dfe_clk at the west edge.
+axil_clk is core_clk divided by two outside the block. At the block's pins
+each rising edge of axil_clk must fall on a rising edge of core_clk, so that
+axil_clk rises with every second core_clk edge. The block uses rising edges
+only, and either pairing of edges is allowed.
+
+The skew between the core_clk and axil_clk pins must stay within 150 ps in
+both directions (axil_clk early or late), at every corner and for both setup
+and hold. The block's constraints add 150 ps to the setup and hold
+uncertainty of every path between the two clocks, so the paths that cross
+between them are timed without exceptions, and no other allowance is made.
+
+dfe_clk is asynchronous to both, and the block synchronizes everything that
+crosses between it and the other two clocks.
+
+Resets
+======
+
+Each of core_rst_n, axil_rst_n and dfe_rst_n is active low, may be asserted
+at any time and must stay asserted for at least 200 ns with all three clocks
+running, at power-up too. They may be released in any order, and each domain
+synchronizes its own release. A reset of one domain alone is safe, as
+Channel estimator specification, section Resets, describes.
+
+- core_rst_n must be asserted together with the joint detector's input
+  reset. A core reset cuts a record without m_axis_tlast, and the block sends
+  no further word of it.
+- axil_rst_n must be asserted together with the reset of the AXI4-Lite
+  master, because a transaction in progress is abandoned.
+- dfe_rst_n should be asserted whenever the front-end's stream output is
+  reset. Inside a window s_axis_tuser is ignored, so a packet that the
+  front-end cuts without tlast would otherwise run into the next one.
+- During a core reset, and for up to 4 core_clk and 4 dfe_clk cycles after
+  it, s_axis_tready is 0 and the front-end must hold its samples.
+- scan_en and test_mode are tied to 0 in functional mode.
+
+Pins
+====
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge, evenly spaced within the spans below. Bus bits run from bit 0
+upward in the direction given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Edge
+     - Span
+     - Pins in order
+   * - West, north to south
+     - between CAP0 and CAP1
+     - s_axis_tdata[0] to [31], s_axis_tvalid, s_axis_tready,
+       s_axis_tlast, s_axis_tuser, dfe_clk, dfe_rst_n, s_axis_tdata[32] to
+       [63]
+   * - East, north to south
+     - between OUT0 and OUT1
+     - m_axis_tdata[0] to [31], m_axis_tvalid, m_axis_tready,
+       m_axis_tlast, irq
+   * - South, west to east
+     - between CAP1 and PINV
+     - scan_in[0] to [7], scan_en, test_mode, s_axil_awaddr[0] to [12],
+       s_axil_awvalid, s_axil_awready, s_axil_wdata[0] to [31],
+       s_axil_wstrb[0] to [3], s_axil_wvalid, s_axil_wready,
+       s_axil_bresp[0] to [1], s_axil_bvalid, s_axil_bready, core_clk,
+       core_rst_n, axil_clk, axil_rst_n, s_axil_araddr[0] to [12],
+       s_axil_arvalid, s_axil_arready, s_axil_rdata[0] to [31],
+       s_axil_rresp[0] to [1], s_axil_rvalid, s_axil_rready, scan_out[0]
+       to [7]
+
+The west edge carries 70 pins, the east edge 36 and the south edge 130. No
+pin is on the north edge.
+
+Power
+=====
+
+VDD and VSS are TopMetal1 straps that cross the whole core from north to
+south. The top level connects them with its own TopMetal2, which the block
+leaves free. The block has no power ring. Its abstract blocks Metal1 to
+TopMetal1 over the whole outline, apart from the pins.
+
+Static IR drop within the block is held to 3% of the supply on each rail,
+measured from the TopMetal1 pins. This is the block's own share. The drop in
+the top's grid up to those pins adds to it and must come out of the chip's
+budget separately.
+
+Scan
+====
+
+The block has 8 scan chains from scan_in[i] to scan_out[i], balanced within
+5%. In shift mode scan_en and test_mode are 1, the reset pins are held high,
+and all three clock pins are driven at 40 ns. The memories are not in the
+chains and their BIST ports are tied off inside the block.
+
+Hand-off views
+==============
+
+The Makefile builds each view from a clean checkout, for each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout, standard cells and macros merged
+   * - LEF
+     - abstract with outline, pins and blockages, the same for both
+       revisions
+   * - Liberty
+     - timing model of the block at slow_1p08V_125C and at
+       fast_1p32V_m40C
+   * - Netlist
+     - routed Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - the block's constraints for functional and shift mode

@@ -1,0 +1,1097 @@
+===============================
+Channel estimator specification
+===============================
+
+Design
+======
+
+The channel estimator ``che`` takes the training part of each TD-SCDMA or GSM
+burst from the digital front-end and estimates the channel impulse response of
+two receive antennas. It then fits an order-4 whitening filter to the residual
+of each antenna and streams taps, whitening coefficients and prediction error
+power to the joint detector. A TD-SCDMA slot gives 128 taps per antenna and a
+GSM slot gives 8.
+
+The block is one flat level on IHP SG13G2 with eight SRAM macros of the PDK
+and about 32,000 placed cells (estimate). It has three clocks, each with its
+own active-low reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - core_clk
+     - 111.36 MHz (8.9799 ns)
+     - estimator, residual and Levinson-Durbin units, sequencer, output
+       unit, port B of the capture memories and the other six memories
+   * - axil_clk
+     - core_clk / 2, made outside the block
+     - AXI4-Lite slave, register bank and midamble codes
+   * - dfe_clk
+     - 20.48 MHz (48.8281 ns), asynchronous
+     - capture logic and port A of the capture memories
+
+A second revision runs core_clk at 115.2 MHz (8.6806 ns). It is made from the
+routed base by timing ECO rounds, with the RTL, netlist function, outline,
+pins, macros, power grid and clock tree frozen. The RTL is therefore pipelined
+for 8.68 ns, and synthesis and timing repair up to the clock tree work against
+8.68 ns, so that the rounds only absorb what routing and extraction change.
+The base is closed and signed off at 8.9799 ns.
+
+The top-level parameter ``LANES`` (2 or 3, default 2) sets the number of
+lanes. It is fixed at trial synthesis to the value whose placed cell count
+comes nearer 32,000.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Capture
+     - che_capture
+     - dfe_clk
+     - writes each window into a free bank of CAP0 and CAP1 and hands the
+       bank to the core
+   * - Sequencer
+     - che_sequencer
+     - core_clk
+     - bank table, slot start and drop, slot settings, START handshake,
+       event pulses, OUT ownership, AXI4-Lite access to GRAM and PINV
+   * - Estimator
+     - che_estimator
+     - core_clk
+     - lanes, correlation, deconvolution, pseudo-inverse, tap rounding and
+       threshold
+   * - Residual and Levinson-Durbin units
+     - che_fit
+     - core_clk
+     - rebuild, residual, lags 0 to 4, order-4 fit
+   * - Output unit
+     - che_output
+     - core_clk
+     - streams the record from OUT0 and OUT1
+   * - AXI4-Lite slave
+     - che_axil_slave
+     - axil_clk
+     - handshakes, address decode, responses
+   * - Register bank
+     - che_regbank
+     - axil_clk
+     - registers, midamble codes, counters, interrupt
+   * - Wrappers
+     - che_sram_cap, che_sram_acc, che_sram_gram, che_sram_pinv,
+       che_sram_out, che_clock_gate, che_sync, che_reset_sync
+     -
+     - every SRAM, clock gate and synchronizer of the block
+
+Lanes
+-----
+
+A lane computes one output index for both antennas. It holds two complex
+datapaths, one per antenna, that share a broadcast coefficient (the code chip
+in correlation, the GRAM or PINV coefficient in the other passes). Each
+datapath has a 24-bit complex correlation accumulator that adds one rotated
+sample per cycle through a clear mux, a complex multiplier built from four
+16 x 16 multipliers with a latency of 3 cycles, and a 40-bit complex
+accumulator.
+
+In a pass, the samples of each antenna (or its rounded correlations) move
+through a shift register of LANES entries that is fed by one memory read per
+cycle. After 128 cycles the LANES results of each antenna are written out and
+the next batch starts. A pass takes ceil(128 / LANES) batches of
+128 + LANES cycles, and lanes past index 127 in the last batch are idle.
+
+The GRAM coefficient is registered beside GRAM and copied once into each
+channel next to the lanes, where it is Booth-recoded once for all multipliers
+of that channel.
+
+The lanes' multipliers are the only multipliers in the block. The estimator
+uses them in the deconvolution (TD-SCDMA) or pseudo-inverse pass (GSM) and for
+the tap power of the threshold. At every other time the residual unit and the
+Levinson-Durbin unit borrow them through an operand mux at each lane. A
+product returns exactly 3 cycles after its operands. The residual unit uses
+multiplier 2l + a (lane l, antenna a) for antenna a, and the Levinson-Durbin
+unit may use any.
+
+Residual and Levinson-Durbin units
+----------------------------------
+
+The residual unit reads the taps back from OUT and the samples from CAP
+port B, rebuilds the training part with four accumulators per antenna, forms
+the residual in index order and accumulates lags 0 to 4 with borrowed
+products. The Levinson-Durbin unit then fits antenna 0 and antenna 1 in turn.
+Orders cannot overlap, so each order has at most 30 cycles, and the
+reciprocal (normalization, seed table and one Newton-Raphson step) is
+pipelined inside it.
+
+Processing
+==========
+
+Slot start
+----------
+
+The sequencer starts a slot when all of these hold:
+
+- CTRL.ENABLE is 1 or a START is pending.
+- A complete window is pending.
+- The estimator is idle.
+- The residual unit no longer reads CAP port B.
+
+Pending windows are taken in arrival order. At the start the sequencer copies
+MODE, TSC, CODE_SELECT, OFFSET, SHIFT, THRESHOLD and the 128 chips of the
+selected code into its slot registers and checks the window length L (in
+beats) against them:
+
+- L > 256 drops the window and counts DROP_LONG.
+- L < OFFSET + 128 (TD-SCDMA) or L < OFFSET + 26 (GSM) drops the window and
+  counts DROP_SHORT.
+
+The first rule that applies counts.
+
+A dropped window releases its bank at once. It does not raise STATUS.BUSY and
+does not consume a START. A window that passes the check starts the slot,
+which consumes a pending START whether or not ENABLE is set.
+
+Stages
+------
+
+1. Estimator. In TD-SCDMA the lanes correlate the window (CAP port B) into
+   ACC0 and ACC1, then wait until OUT is free and deconvolve (ACC and GRAM)
+   into the taps, which pass the threshold and are written to OUT[0..127].
+   In GSM the lanes wait until OUT is free, then apply the pseudo-inverse
+   (CAP port B and PINV) and write OUT[0..7]. A slot whose estimator had to
+   wait for OUT counts one stall (STALLS), once, when the wait begins.
+2. Residual unit. It takes its own copy of mode, TSC, offset, bank and chips
+   when it starts, rebuilds the window from the taps in OUT and the samples
+   in CAP port B, and forms the lags. When it has read the last sample it
+   releases the bank and CAP port B, and the next slot may start.
+3. Levinson-Durbin unit. It writes OUT[128..132] of both antennas. The record
+   is then complete in OUT, STATUS.BUSY falls and SLOT_CYCLES is updated.
+4. Output unit. It takes its own copy of the mode and streams the record.
+   When the last word has been accepted, OUT is free, SLOTS_DONE counts the
+   record and IRQ_STATUS.RECORD_DONE is set.
+
+A slot takes OUT when its deconvolution or pseudo-inverse pass begins and
+frees it when the last word of its record is accepted. The next slot's
+correlation (additions only) may run while the previous slot's fit borrows
+the multipliers and its record is sent, but its deconvolution cannot.
+
+Settings travel with each slot. The estimator works from the sequencer's slot
+registers, and the residual and output stages take their own copies when they
+start. A setting written during a slot, or the start of the next slot,
+therefore never changes a record that is still being finished.
+
+Cycle model
+-----------
+
+A lane pass takes ceil(128 / LANES) x (128 + LANES) cycles plus about 80
+cycles of pipeline fill and turnaround. The rebuild takes 128 x 128 / 4 =
+4,096 cycles per antenna pair plus its pipeline, with the lag products under
+it. The fit takes 2 antennas x 4 orders x 30 cycles. All figures below are
+estimates until the workload run measures the slot.
+
+.. list-table:: TD-SCDMA slot, core_clk cycles
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step
+     - LANES = 2
+     - LANES = 3
+     - LANES = 1
+   * - Correlation
+     - 8,400
+     - 5,700
+     - 16,600
+   * - Deconvolution
+     - 8,400
+     - 5,700
+     - 16,600
+   * - Rebuild, residual and lags
+     - 4,300
+     - 4,300
+     - 4,300
+   * - Levinson-Durbin, both antennas
+     - 250
+     - 250
+     - 250
+   * - Record, 266 words with tready high
+     - 266
+     - 266
+     - 266
+   * - Window complete to last word
+     - 21,600
+     - 16,200
+     - 38,000
+   * - CAP port B held, slot start to last sample
+     - 21,100
+     - 15,700
+     - 37,500
+
+A slot must take at most 34,000 cycles from window complete to last result
+word with windows 25,000 cycles apart. At LANES = 2 a new slot can start every
+21,100 cycles, so windows 25,000 cycles apart never queue and each slot takes
+about 21,600 cycles (194 us of a 675 us TD-SCDMA timeslot). LANES = 1 is
+rejected, because one slot alone takes about 38,000 cycles and holds CAP
+port B longer than the window spacing. A GSM slot takes under 1,000 cycles
+(estimate, with about 150 for the pseudo-inverse pass, 100 for the rebuild
+and lags, 250 for the fit and 26 for the record).
+
+Data formats
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Quantity
+     - Format
+     - Held in
+   * - Sample x
+     - 16-bit two's complement I and Q
+     - CAP word {Q[15:0], I[15:0]}
+   * - Code chip c(t)
+     - 2 bits, value j^c(t)
+     - CODE registers, slot copy
+   * - Correlation y
+     - 24-bit two's complement I and Q, exact
+     - ACC word {Q[23:0], I[23:0]}
+   * - Rounded correlation y16
+     - 16 bits, SHIFT with round half up and saturation
+     - lanes
+   * - Gram coefficient g
+     - 16-bit I and Q, 18 fraction bits
+     - GRAM word {Q[15:0], I[15:0]}
+   * - Pseudo-inverse coefficient P
+     - 16-bit real, 18 fraction bits
+     - PINV, four per word
+   * - Pass accumulator
+     - 40-bit two's complement I and Q
+     - lanes
+   * - Tap h
+     - 16-bit I and Q in sample units
+     - OUT word {hQ[15:0], hI[15:0]}
+   * - Lag R(l)
+     - 40-bit two's complement I and Q
+     - residual unit
+   * - Whitening coefficient a(i)
+     - 16-bit I and Q, Q3.12
+     - OUT word {Q[15:0], I[15:0]}
+   * - Prediction error power
+     - {z[7:0], 8'h00, E[15:0]}, power = E x 2^z, z two's complement
+     - OUT word 132
+
+Taps are in sample units whatever the shift. The deconvolution output is
+rounded at the Gram coefficients' 18 fraction bits less the shift, so a
+one-path channel of gain 1 gives a tap of the sample amplitude, and the
+rebuild subtracts the right amount at every SHIFT value.
+
+Arithmetic
+==========
+
+This section is bit-exact. The reference model and the RTL follow it, and the
+record is checked word for word against the model.
+
+Notation
+--------
+
+- sat16(x) clamps x to [-32768, 32767].
+- x >>> k is an arithmetic shift right by k bits, which rounds toward minus
+  infinity. x << k multiplies x by 2^k.
+- bitlen(x), for x > 0, is the number of bits of x (bitlen(1) = 1,
+  bitlen(2^14) = 15).
+- Complex values are pairs (I, Q). Additions, shifts, sat16 and comparisons
+  act on each component. The product (aI, aQ)(bI, bQ) is
+  (aI bI - aQ bQ, aI bQ + aQ bI), and conj(b) = (bI, -bQ).
+- Every product is exact, and every sum is exact in the width given. Every
+  multiplication is a signed 16 x 16 product on a lane multiplier.
+- x(n) is sample n of an antenna, counted from the window's first beat (the
+  beat with s_axis_tuser). Both antennas are computed alike with the same
+  settings, so the antenna index is left out.
+- o, s and T are the slot copies of OFFSET, SHIFT and THRESHOLD. The slot
+  copy of CODE_SELECT selects the code and its GRAM rows.
+
+TD-SCDMA (MODE = 0)
+-------------------
+
+The window is w(n) = x(o + n), n = 0..127. Chip t (0..127) of the selected
+code has the 2-bit value c(t) and stands for m(t) = j^c(t), so 0, 1, 2 and 3
+mean +1, +j, -1 and -j.
+
+Correlation uses additions only::
+
+   y(i) = sum for t = 0..127 of conj(m(t)) * w((t + i) mod 128),  i = 0..127
+
+   conj(m(t)) * (I, Q) = (I, Q)     for c(t) = 0
+                         (Q, -I)    for c(t) = 1
+                         (-I, -Q)   for c(t) = 2
+                         (-Q, I)    for c(t) = 3
+
+Each component of y is at most 2^22 in magnitude and exact in 24 bits. ACCa
+word i holds y(i) of antenna a.
+
+The input shift rounds half up and saturates::
+
+   y16(i) = sat16((y(i) + r) >>> s),  r = 2^(s-1) for s > 0, r = 0 for s = 0
+
+Deconvolution multiplies by the first row of the inverse Gram matrix::
+
+   acc(i) = sum for t = 0..127 of g(t) * y16((t + i) mod 128),  i = 0..127
+   g(t)   = GRAM word 128 CODE_SELECT + t
+
+Each product is at most 2^31 in magnitude per component, so acc stays within
+2^38 and the 40-bit accumulator never overflows. The taps are rounded at
+18 - s bits::
+
+   sh       = 18 - s                                   (3 <= sh <= 18)
+   h_raw(i) = sat16((acc(i) + 2^(sh-1)) >>> sh)
+
+GSM (MODE = 1)
+--------------
+
+The window is w(n) = x(o + n), n = 0..25. The lanes and the residual unit
+derotate it by j^-n, with n counted from w(0)::
+
+   d(n) = (wI, wQ)                    for n mod 4 = 0
+          (wQ, sat16(-wI))            for n mod 4 = 1
+          (sat16(-wI), sat16(-wQ))    for n mod 4 = 2
+          (sat16(-wQ), wI)            for n mod 4 = 3
+
+The pseudo-inverse is real, so each product is a coefficient times both
+components of a sample. SHIFT is not used::
+
+   acc(i)   = sum for k = 0..15 of P(i, k) * d(7 + k),  i = 0..7
+   h_raw(i) = sat16((acc(i) + 2^17) >>> 18)
+
+The training symbols are a(n) = +1 for bit b(n) = 0 and a(n) = -1 for
+b(n) = 1, n = 0..25, from the normal burst training sequence codes of
+3GPP TS 45.002, section 5.2.3. They are constants in the RTL, bit 0 first:
+
+==== ==========================
+TSC  b(0) .. b(25)
+==== ==========================
+0    00100101110000100010010111
+1    00101101110111100010110111
+2    01000011101110100100001110
+3    01000111101101000100011110
+4    00011010111001000001101011
+5    01001110101100000100111010
+6    10100111110110001010011111
+7    11101111000100101110111100
+==== ==========================
+
+An 8-tap channel makes sample n depend on symbols n - 7 to n. Samples 0 to 6
+therefore depend on data symbols ahead of the training sequence, which are
+unknown, and are used nowhere. The pseudo-inverse works on samples 7 to 22,
+and the residual and lags on samples 7 to 25, each of which depends on
+training symbols only.
+
+Threshold
+---------
+
+The tap power is formed on a lane multiplier and compared unsigned::
+
+   p(i) = hI_raw(i)^2 + hQ_raw(i)^2                    (0 <= p(i) <= 2^31)
+   h(i) = 0 if p(i) < T, else h_raw(i)
+
+T = 0 keeps every tap. OUT words 0..127 (TD-SCDMA) or 0..7 (GSM) hold h.
+
+Rebuild, residual and lags
+--------------------------
+
+In TD-SCDMA the window is rebuilt from all 128 taps::
+
+   r(n) = sum for i = 0..127 of m((n - i) mod 128) * h(i),  n = 0..127
+
+   m * (hI, hQ) = (hI, hQ)      for c = 0
+                  (-hQ, hI)     for c = 1
+                  (-hI, -hQ)    for c = 2
+                  (hQ, -hI)     for c = 3
+
+   e(n) = sat16(w(n) - r(n)),  n0 = 0, n1 = 127
+
+r(n) is exact in 24 bits. In GSM the rebuild works in the derotated domain::
+
+   r(n) = sum for i = 0..7 of a(n - i) * h(i),  n = 7..25
+   e(n) = sat16(d(n) - r(n)),  n0 = 7, n1 = 25
+
+The lags are accumulated in 40 bits, which cannot overflow, because each
+stays within 2^38::
+
+   R(l) = sum for n = n0 + l .. n1 of e(n) * conj(e(n - l)),  l = 0..4
+
+R(0) is real (its Q component is 0) and not negative.
+
+Levinson-Durbin fit
+-------------------
+
+R(0) below is its I component. If R(0) = 0, a(1..4) = 0 and the power word
+is 0. Otherwise::
+
+   z = bitlen(R(0)) - 15                       (-14 <= z <= 24)
+   Rn(l) = R(l) >>> z   if z >= 0              per component, l = 0..4
+           R(l) << -z   if z < 0               (all fit 16 bits)
+
+   E = Rn(0)                                   (in [2^14, 2^15))
+   a(i) = (0, 0) for i = 1..4
+
+   for m = 1..4:
+       S  = Rn(m) * 4096 + sum for i = 1..m-1 of a(i) * Rn(m - i)
+       Ss = sat16(S >>> 12)
+
+       q  = 15 - bitlen(E)                     (E >= 1, so 0 <= q <= 14)
+       En = E << q                             (in [2^14, 2^15))
+       t  = (En >>> 9) & 31
+       X0 = SEED[t]
+       P  = En * X0
+       F  = 2^15 - (P >>> 15)
+       X1 = min(32767, (X0 * F) >>> 14)
+
+       k  = sat16(-((Ss * X1) >>> (17 - q)))   per component, X1 real
+       a'(m) = k
+       a'(i) = sat16(a(i) + ((k * conj(a(m - i))) >>> 12)),  i = 1..m-1
+       K2 = min(4096, (kI * kI + kQ * kQ) >>> 12)
+       E  = max(1, E - ((E * K2) >>> 12))
+       a  = a'
+
+   power word = {z[7:0], 8'h00, E[15:0]}
+
+The complex products in S and a'(i) are exact before the shift. X1 is the
+reciprocal 2^29 / En to a relative error below 2.5 x 10^-4, and F stays
+within [16133, 16636], so every product is a 16 x 16 product.
+
+The seed table holds SEED[t] = min(32767, floor(2^29 / (2^14 + 512t + 256) +
+1/2)):
+
+====  =====  ====  =====  ====  =====  ====  =====
+t     SEED   t     SEED   t     SEED   t     SEED
+====  =====  ====  =====  ====  =====  ====  =====
+0     32264  8     25891  16    21620  24    18559
+1     31301  9     25267  17    21183  25    18236
+2     30394  10    24672  18    20764  26    17924
+3     29537  11    24105  19    20361  27    17623
+4     28728  12    23564  20    19973  28    17332
+5     27962  13    23046  21    19600  29    17050
+6     27236  14    22550  22    19240  30    16777
+7     26546  15    22075  23    18893  31    16513
+====  =====  ====  =====  ====  =====  ====  =====
+
+Record
+------
+
+OUTa holds the record of antenna a. The record of a slot is sent on m_axis
+as antenna 0 followed by antenna 1, with m_axis_tlast on its last word only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - OUTa word
+     - Contents
+     - Format
+   * - 0..127 (TD-SCDMA), 0..7 (GSM)
+     - taps h(0..127) or h(0..7)
+     - {hQ[15:0], hI[15:0]}
+   * - 128..131
+     - a(1..4)
+     - {Q[15:0], I[15:0]}, Q3.12
+   * - 132
+     - power word
+     - {z[7:0], 8'h00, E[15:0]}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Mode
+     - Words sent, in order
+     - Per antenna
+     - Per slot
+   * - TD-SCDMA
+     - OUT0[0..132], OUT1[0..132]
+     - 133
+     - 266
+   * - GSM
+     - OUT0[0..7], OUT0[128..132], OUT1[0..7], OUT1[128..132]
+     - 13
+     - 26
+
+Coefficients loaded by software
+-------------------------------
+
+Let M be the 128 x 128 circulant matrix of code u (0..3), with M(n, i) =
+m((n - i) mod 128), so that r = M h and y = M^H w. GRAM words 128u to
+128u + 127 hold the first row of (M^H M)^-1 times 2^18, with I and Q
+rounded to the nearest integer.
+
+Let A be the 16 x 8 matrix of TSC number tsc with A(k, i) = a(7 + k - i).
+PINV holds (A^T A)^-1 A^T times 2^18, rounded to the nearest integer, as
+P(i, k). Software must keep every coefficient within 16 bits.
+
+Memories
+========
+
+All eight memories are macros of the PDK behind one wrapper per macro type.
+A_DLY and B_DLY are tied to 1, the BIST ports are tied off, and the bit mask
+comes from the user's mask. Read data is valid in the cycle after the enable
+and is registered at once, with no logic in front, because it arrives late.
+The memories keep their contents through every reset. They are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 22 26
+
+   * - Instance
+     - Macro
+     - Clocks
+     - Users
+   * - CAP0, CAP1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - A dfe_clk, B core_clk
+     - A capture, B estimator and residual unit
+   * - ACC0, ACC1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - core_clk
+     - estimator
+   * - GRAM
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - core_clk
+     - estimator, AXI4-Lite through the sequencer
+   * - PINV
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core_clk
+     - estimator, AXI4-Lite through the sequencer
+   * - OUT0, OUT1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - core_clk
+     - estimator, residual and Levinson-Durbin units, output unit
+
+Every core unit drives its memory request (enable, write enable, address,
+data and mask) to 0 when it does not use the memory, and the top ORs the
+requests of all users of a port. An assertion in the top checks that at most
+one user enables a port in a cycle.
+
+Memory maps
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Memory
+     - Address
+     - Contents
+   * - CAPa
+     - 256b + n
+     - beat n (0..255) of the window in bank b, {Q[15:0], I[15:0]} of
+       antenna a (CAP0 from s_axis_tdata[31:0], CAP1 from [63:32])
+   * - ACCa
+     - 0..127
+     - y(i) of antenna a, {Q[23:0], I[23:0]}
+   * -
+     - 128..255
+     - unused
+   * - GRAM
+     - 128k + t
+     - g(t) of code k (0..3), {Q[15:0], I[15:0]}
+   * - PINV
+     - 32 tsc + 16 (i div 4) + k
+     - P(4 (i div 4) + f, k) in bits [16f + 15 : 16f], f = 0..3, for
+       TSC tsc (0..7), tap i (0..7), sample k (0..15)
+   * - OUTa
+     - 0..132
+     - record of antenna a (see Record)
+   * -
+     - 133..255
+     - unused
+
+Capture and bank hand-off
+=========================
+
+Each CAP memory has two banks of 256 words. A window is one packet on
+s_axis, from a beat with s_axis_tuser to the beat with s_axis_tlast. Beat n
+of a window goes to address 256b + n for n < 256.
+
+Capture side (dfe_clk)
+----------------------
+
+- A window starts only on a beat with s_axis_tuser = 1 while a bank is free.
+  Inside a window s_axis_tuser is ignored. Outside a window, beats without
+  s_axis_tuser are accepted and discarded.
+- s_axis_tready is 0 while the dfe_clk domain is in reset, while the core
+  reports that it is not ready (core_ready, synchronized), and outside a
+  window while no bank is free. Otherwise it is 1, and inside a window beats
+  past 256 are accepted, discarded and make the window too long.
+- At s_axis_tlast the capture side writes len[b] (9 bits, saturating at 257)
+  and seq[b] (2 bits, one more than the previous window's, 0 after reset),
+  then raises req[b]. The next window prefers the other bank, and the first
+  window after a reset prefers bank 0.
+- Bank b is free when req[b], the synchronized ack[b] and the synchronized
+  busy[b] are all low and the bank is not being written.
+- req[b] falls when the synchronized ack[b] is seen high.
+- capture_active (a window is being written) is passed to the core.
+
+Core side (core_clk)
+--------------------
+
+- req[b] passes a two-flop synchronizer. When the synchronized req[b] is high
+  and the core does not hold bank b, the core copies len[b] and seq[b] (held
+  data, qualified by the request) in the first cycle, raises busy[b] and
+  records the arrival order.
+- At a slot start or a drop on bank b the core raises ack[b]. It lowers
+  ack[b] when the synchronized req[b] is low.
+- busy[b] falls when the residual unit releases the bank (at once for a
+  dropped window) and ack[b] is low.
+- After a core reset both pending windows are found at once. The older is the
+  one whose seq is one less (mod 4) than the other's.
+
+req[b] stays high for at least one dfe_clk cycle (48.8 ns), and len[b] and
+seq[b] are stable while it is high. The core's synchronizer and copy take at
+most 4 core_clk cycles (35.9 ns), so the core has copied a window before any
+reset of the capture side can clear its request.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 12 28
+
+   * - Clock
+     - Period, base
+     - Period, ECO
+     - Setup uncertainty
+     - Hold uncertainty
+     - Enters
+   * - core_clk
+     - 8.9799 ns
+     - 8.6806 ns
+     - 3% of period
+     - 50 ps
+     - south, at the pin gap
+   * - axil_clk
+     - 17.9598 ns
+     - 17.3611 ns
+     - 3% of period
+     - 50 ps
+     - south, at the pin gap
+   * - dfe_clk
+     - 48.8281 ns
+     - 48.8281 ns
+     - 3% of period
+     - 50 ps
+     - west
+
+Setup is timed at slow_1p08V_125C, and hold at slow_1p08V_125C and
+fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets.
+
+core_clk and axil_clk
+---------------------
+
+axil_clk rises with every second rising edge of core_clk at the pins, so
+paths between the two are timed as synchronous without exceptions. Such a
+path has one core_clk period. The two clock pins may be skewed by up to
+150 ps in either direction, and the constraints add 150 ps to the setup and
+hold uncertainty of every path between the two clocks (the capturing clock's
+setup uncertainty plus 150 ps, and 200 ps for hold).
+
+- Settings from the register bank to the core are levels that hold for whole
+  axil_clk cycles.
+- START crosses as a request level that the core acknowledges at slot start.
+  The register bank drops the request while core_ready is low, and the core
+  takes a request only after it has seen it low once since its own reset, so
+  a reset of either side cancels a pending START and never repeats it.
+- Core events (record done, drop, stall, slot cycles) are pulses of two
+  core_clk cycles, so that the register bank samples each exactly once.
+  Events of one kind are at least two core_clk cycles apart.
+- Status crosses as levels.
+
+dfe_clk
+-------
+
+dfe_clk is asynchronous to both other clocks. The capture memories carry the
+samples, and each bank changes hands through req and ack over two-flop
+synchronizers (che_sync). len and seq cross as held data beside req. busy,
+core_ready and capture_active cross as levels, and dfe_rst_n reaches the core
+through a reset synchronizer. Every path between dfe_clk and the other two
+clocks ends at a synchronizer's first stage or at a held-data register. Such
+paths, and the paths from the reset pins, are bounded to 8.0 ns without clock
+latency and have no hold check. The bound is under one core_clk period, so
+held data settles before the synchronized request that qualifies it.
+
+Clock tree and gating
+---------------------
+
+The core_clk tree spans the die with a fanout of 8 at most. Memory clock pins
+are balanced against their read registers, early where the read path needs
+it. The axil_clk tree serves the register bank at the south and is balanced
+against core_clk at the registers that cross between them. dfe_clk serves the
+capture logic at the west.
+
+Every clock gate is sg13g2_slgcp_1 with its SCE pin on scan_en. Each unit's
+pipeline has one behind che_clock_gate, and the gates that synthesis infers
+for register enables are mapped to the same cell. The constraints contain no
+multicycle or false path inside a clock.
+
+Resets
+======
+
+core_rst_n, axil_rst_n and dfe_rst_n are active low, asserted asynchronously
+and released through a two-flop reset synchronizer (che_reset_sync) in their
+own domain. test_mode = 1 bypasses the synchronizers. A register whose output
+crosses into another domain is reset synchronously by the synchronized reset,
+on its own clock edge, so that a reset of one domain changes it only on an
+edge that timing covers. Synchronizers that carry a level from another domain
+are not reset, so they show the true level as soon as a reset of their own
+domain ends.
+
+A reset of one domain alone never doubles a window or a record and never
+repeats or invents a command. Only a core reset loses work, the slot in
+progress. The readiness of each port during each reset
+is given in Channel estimator interface, section Resets.
+
+dfe_rst_n alone
+---------------
+
+- The capture side leaves any window and clears req, len and seq of both
+  banks. After release it discards beats until one carries s_axis_tuser, so
+  the rest of a cut packet is never taken as a window.
+- A window being written is cut. The core sees the reset through its own
+  synchronizer of dfe_rst_n, and if capture_active was high it counts
+  DROP_CUT. The cut bank was never requested and is free again.
+- A complete window that waits for the core is kept. The core copied its
+  length and order and raised busy when it saw the request, and the slot is
+  started from that copy.
+- After release the capture side treats a bank as owned until the core's busy
+  and ack for it are both low, so a bank that the core still reads is never
+  written.
+
+core_rst_n alone
+----------------
+
+- The slot in progress is abandoned. A record being sent stops without
+  m_axis_tlast, and no word of it is sent after release. If the reset comes
+  before the capture side has seen the slot's acknowledge, the window is
+  still requested and is processed again from the start. Otherwise it is
+  lost.
+- busy, ack and the pending-slot state clear. A pending START is cancelled.
+- After release the windows still requested are found again and taken oldest
+  first by seq. A waiting window whose request an earlier dfe reset has
+  cleared is not requested any more, and a core reset before its slot starts
+  loses it.
+- The register bank, the counters and every memory keep their contents.
+
+axil_rst_n alone
+----------------
+
+- The register bank returns to its reset values, which clears the codes,
+  ENABLE, IRQ_ENABLE, IRQ_STATUS and the counters. A pending START is
+  cancelled.
+- The slot in progress finishes with its own copy of the settings, and its
+  record is sent. Events that occur during the reset are not counted.
+- GRAM and PINV keep their contents.
+
+Minimum length
+--------------
+
+Each reset must be asserted for at least 200 ns with all three clocks
+running. The length is set by the slowest clock that must see a reset. A
+domain that watches a reset through a synchronizer needs 2 to 3 of its own
+cycles to see it and one more for the register behind it.
+
+- core_rst_n. The capture side must see ack and busy fall and lower any
+  request that it has answered, 4 dfe_clk cycles (195.3 ns), so that every
+  request the core finds after release is settled. The register bank sees
+  core_ready fall within 4 axil_clk cycles (71.8 ns).
+- dfe_rst_n. The capture side's own registers reset on its edge, and its
+  pipeline and its synchronizers of ack and busy settle within the same
+  4 dfe_clk cycles. The core sees the reset within 3 core_clk cycles
+  (26.9 ns).
+- axil_rst_n. The START request falls on an axil_clk edge and the core sees
+  it low within 3 core_clk cycles, 45 ns in all.
+
+200 ns covers 4 dfe_clk cycles with 4.7 ns to spare, and it is used for all
+three resets. It holds for both revisions, because dfe_clk is the same.
+
+Scan
+====
+
+Every flop is a scan flop. Placement stitches them into 8 chains, balanced
+within 5%, after the first global placement. A chain that passes from one
+clock tree to another gets a lockup latch there. With about 5,500 flops
+(estimate) a chain is about 690 long, and a load takes about 28 us at 25 MHz.
+
+In shift mode scan_en and test_mode are 1 and the tester drives all three
+clock ports at 40 ns. test_mode bypasses the reset synchronizers, so the
+reset pins must be held high, and scan_en enables every clock gate through
+its SCE pin. In functional mode both are 0. In the RTL scan_in is unused and
+scan_out is tied to 0. The layout connects them to the chains.
+
+The memories are not scanned and their BIST ports are tied off. Their read
+registers are scanned, so the logic behind them is tested. Memory contents
+are undefined after a scan load.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Start utilization is the standard-cell area of the synthesized netlist with
+scan flops, over the core area left after the macros and their keep-outs.
+The keep-out is 20 um around each macro, none along a core edge, and
+overlapping keep-outs count once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Figure
+     - Value
+   * - Macro area (LEF sizes, exact)
+     - 0.715 mm²
+   * - Keep-outs for the arrangement below (estimate)
+     - 0.138 mm²
+   * - Standard cells after synthesis, 29,700 cells (estimate)
+     - 0.70 mm²
+   * - Core for 56% (0.715 + 0.138 + 0.70 / 0.56)
+     - 2.10 mm²
+   * - Core at 1.6:1
+     - 1,833 by 1,146 um (303 rows)
+   * - Start utilization on that core
+     - 56.1%
+   * - Macros and cells over the whole core (sign-off utilisation_pct)
+     - 67%
+
+The core fills the die, because the block has no power ring and its pins sit
+on the die edge. The sign-off figure counts the macros, so the project's own
+script measures the start utilization. The trial synthesis replaces the
+estimates, and the outline is fixed at RTL freeze.
+
+A third lane adds about 9,700 cells (about 0.23 mm² at the same mean cell
+area), which would need a core of about 2.5 mm².
+
+Macro placement
+---------------
+
+Antenna 0 works in the north half and antenna 1 in the south half. The
+macros sit in a north row, a centre island and a south row, and every macro
+faces its pins (along one long edge) into the channel that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Macro
+     - Size (um)
+     - Place
+     - Orientation
+   * - CAP0
+     - 685.49 x 219.77
+     - north row, west
+     - R0, pins facing south
+   * - GRAM
+     - 416.64 x 191.34
+     - north row, middle
+     - R0, pins facing south
+   * - OUT0
+     - 416.64 x 118.78
+     - north row, east
+     - R0, pins facing south
+   * - ACC0
+     - 596.48 x 118.78
+     - island, upper
+     - MX, pins facing north
+   * - ACC1
+     - 596.48 x 118.78
+     - island, lower, back to back with ACC0
+     - R0, pins facing south
+   * - CAP1
+     - 685.49 x 219.77
+     - south row, west
+     - MX, pins facing north
+   * - PINV
+     - 784.48 x 118.78
+     - south row, east
+     - MX, pins facing north
+   * - OUT1
+     - 416.64 x 118.78
+     - east edge, below OUT0
+     - MX, pins facing north
+
+The north row is 1,518.77 um of macros, which leaves 314 um for the gaps
+between them. The south row is 1,469.97 um, and the 363 um between CAP1 and
+PINV holds the 130 south pins (2.8 um apart).
+
+The antenna 0 lanes fill the channel between the north row and the island,
+and the antenna 1 lanes the channel below it. With the island centred
+vertically, the height left for the two channels is 1,146 - 2 x 219.77 -
+237.56 - 4 x 20 = 388.9 um, so each is 194.4 um (51 rows) where it is
+narrowest, between CAP0 or CAP1 and the island. The north channel is 28.4 um
+taller under GRAM.
+
+GRAM broadcasts into the north channel and reaches the south channel around
+the island, and PINV the reverse. Capture logic and its synchronizers sit at
+the west between CAP0 and CAP1, next to the sample pins. The output unit, the
+Levinson-Durbin unit and the result pins sit between OUT0 and OUT1 at the
+east. The register bank and the sequencer sit above the south pin gap.
+
+The south row sets the narrowest outline that this arrangement allows.
+CAP1, PINV, their two keep-outs toward the gap and 130 pins at about 1 um
+give about 1,640 um, or 1,640 by 1,025 um at 1.6:1, which holds 0.46 mm² of
+standard cells at 56%. The standard-cell area can therefore fall by about a
+third before the arrangement must change.
+
+Power grid
+----------
+
+Metal1 rails run on every row. Metal5 stripes cross the core and the macros
+and connect the macros' Metal4 supply pins, with VDDARRAY! joined to VDD.
+TopMetal1 straps cross the core and are the block's supply pins. TopMetal2 is
+left to the top level, and signals route on Metal1 to Metal5.
+
+Static IR drop must stay within 3% of the supply on each rail (36 mV at
+1.20 V on VDD and on VSS), with the activity of the workload run and the
+macro power from the PDK's Liberty views. This is the block's own share,
+measured from its TopMetal1 pins.
+
+Timing budgets
+==============
+
+Register to register
+--------------------
+
+The clock to Q and setup figures are those of a scan flop at the slow corner
+in the PDK's Liberty, for a clock slew of about 0.17 ns and a load of about
+23 fF (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - core_clk
+     - 111.36 MHz
+     - 115.2 MHz
+   * - Period
+     - 8.9799 ns
+     - 8.6806 ns
+   * - Setup uncertainty
+     - 0.2694 ns
+     - 0.2604 ns
+   * - Clock to Q (estimate)
+     - 0.47 ns
+     - 0.47 ns
+   * - Setup (estimate)
+     - 0.30 ns
+     - 0.30 ns
+   * - Left for logic and wires
+     - 7.94 ns
+     - 7.65 ns
+   * - The same before the 5% late derate
+     - 7.56 ns
+     - 7.29 ns
+   * - core_clk to axil_clk, left for logic and wires
+     - 7.52 ns
+     - 7.24 ns
+   * - axil_clk to core_clk, left for logic and wires
+     - 7.79 ns
+     - 7.50 ns
+
+SRAM read path
+--------------
+
+Read data is registered beside the macro pins. The margin is the period less
+the setup uncertainty, the read register's setup (0.30 ns) and the derated
+access time, and it must cover the wire to the register and the clock skew
+between the macro clock pin and the register. An early memory clock adds to
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Macro
+     - Access, slow corner
+     - With 5% derate
+     - Margin at 111.36 MHz
+     - Margin at 115.2 MHz
+   * - CAP (port B)
+     - 6.56 ns
+     - 6.89 ns
+     - 1.52 ns
+     - 1.23 ns
+   * - GRAM
+     - 6.40 ns
+     - 6.72 ns
+     - 1.69 ns
+     - 1.40 ns
+   * - ACC
+     - 5.27 ns
+     - 5.53 ns
+     - 2.88 ns
+     - 2.59 ns
+   * - PINV
+     - 5.16 ns
+     - 5.42 ns
+     - 2.99 ns
+     - 2.70 ns
+   * - OUT
+     - 5.13 ns
+     - 5.39 ns
+     - 3.02 ns
+     - 2.73 ns
+
+Access times are the PDK's Liberty figures for a light load, and the margins
+are estimates until the routed design is extracted. The macro inputs need up
+to 0.91 ns of hold at the slow corner, about 1.0 ns with the derate and the
+hold uncertainty, which is met with delay cells at the macro pins.
+
+Ports
+-----
+
+The external delays, drive and load of the ports are given in Channel
+estimator interface, section Ports. The table gives what is left inside the
+block after the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 19 19
+
+   * - Interface
+     - External delay
+     - Inside, base
+     - External delay, ECO
+     - Inside, ECO
+   * - Samples (dfe_clk, 45%)
+     - 21.97 ns
+     - 25.39 ns
+     - 21.97 ns
+     - 25.39 ns
+   * - Results (core_clk, 45%)
+     - 4.04 ns
+     - 4.67 ns
+     - 3.91 ns
+     - 4.51 ns
+   * - AXI4-Lite and irq (axil_clk, 40%)
+     - 7.18 ns
+     - 10.24 ns
+     - 6.94 ns
+     - 9.90 ns
+   * - Test in shift (40 ns, 40%)
+     - 16.0 ns
+     - 22.8 ns
+     - 16.0 ns
+     - 22.8 ns
+
+The result port is the tightest. Its outputs come straight from registers
+placed at the east edge, so the 4.51 ns holds the clock insertion delay,
+clock to Q and a short wire. m_axis_tready reaches the output registers
+through one level of enable logic.

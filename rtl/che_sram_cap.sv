@@ -1,0 +1,51 @@
+module che_sram_cap (
+  input  logic        a_clk,
+  input  logic        a_en,
+  input  logic        a_we,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic [31:0] a_mask,
+  input  logic        b_clk,
+  input  logic        b_en,
+  input  logic [8:0]  b_addr,
+  output logic [31:0] b_dout
+);
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (a_clk),
+    .A_MEN       (a_en),
+    .A_WEN       (a_we),
+    .A_REN       (a_en & ~a_we),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        (a_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (b_clk),
+    .B_MEN       (b_en),
+    .B_WEN       (1'b0),
+    .B_REN       (b_en),
+    .B_ADDR      (b_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        (32'd0),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+export PDK_ROOT ?= /opt/pdk
+export LANES
+export MACROS
+
+# $(call synthesize,OUT_DIR): netlist $(1)/che.v with stages, hints and reports beside it
+define synthesize
+rm -rf $(1)
+mkdir -p $(1)
+env CORE_PERIOD=$(SYNTH_PERIOD) $(SYNTHESIS) tools/synth.tcl $(1) constraints/che_func.sdc $(RTL) > $(1)/synth.log 2>&1 \
+  || { grep -E '^(ERROR|Warning)' $(1)/synth.log | tail -20; exit 1; }
+grep -E 'FLOW-040|SEQ-011' $(1)/synth.log
+python3 tools/scan_enable_gates.py $(1)/mapped.v $(1)/che.v
+endef
+
+# $(call layout,SCRIPT,LOG): one stage of the layout, with the period of the repair before the tree
+define layout
+mkdir -p $(dir $(2))
+env CORE_PERIOD=$(SYNTH_PERIOD) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+  || { tail -30 $(2); exit 1; }
+endef
+
+# $(call prove,NETLIST,STAGES,WORK_DIR): the netlist against the RTL
+define prove
+bash tools/eqcheck.sh $(1) $(2) $(3) $(RTL)
+endef

@@ -38,12 +38,23 @@ module che_axil_slave (
   } state_t;
 
   state_t state;
+  logic   core_seen;
+
+  // core_ready is sampled on axil_clk first, so that the ready outputs start at an
+  // axil_clk register and keep the whole port budget
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_seen <= 1'b0;
+    end else begin
+      core_seen <= core_ready;
+    end
+  end
 
   // the address and data are taken one cycle after valid is seen, and only
   // while the core is out of reset
-  assign s_axil_awready = (state == TAKE_WRITE) & core_ready;
+  assign s_axil_awready = (state == TAKE_WRITE) & core_seen;
   assign s_axil_wready = s_axil_awready;
-  assign s_axil_arready = (state == TAKE_READ) & core_ready;
+  assign s_axil_arready = (state == TAKE_READ) & core_seen;
 
   // response from the register bank's held registers
   assign s_axil_rdata = access_rdata;
@@ -64,14 +75,14 @@ module che_axil_slave (
       access_valid <= 1'b0;
       case (state)
         IDLE: begin
-          if (core_ready && s_axil_awvalid && s_axil_wvalid) begin
+          if (core_seen && s_axil_awvalid && s_axil_wvalid) begin
             state <= TAKE_WRITE;
-          end else if (core_ready && s_axil_arvalid) begin
+          end else if (core_seen && s_axil_arvalid) begin
             state <= TAKE_READ;
           end
         end
         TAKE_WRITE: begin
-          if (core_ready) begin
+          if (core_seen) begin
             state <= ACCESS;
             access_valid <= 1'b1;
             access_write <= 1'b1;
@@ -83,7 +94,7 @@ module che_axil_slave (
           end
         end
         TAKE_READ: begin
-          if (core_ready) begin
+          if (core_seen) begin
             state <= ACCESS;
             access_valid <= 1'b1;
             access_write <= 1'b0;

@@ -169,8 +169,8 @@ module che_tb;
   endfunction
 
   // clocks
-  // Outputs are copied a few picoseconds before each rising edge, because processes that wake on
-  // the edge may already see the flops updated by it.
+  // outputs are copied a few picoseconds before each rising edge, so that no check depends on the
+  // order in which an edge wakes the design and the bench
   real sample_lead = 0.002;
   longint core_cycle = 0;
   longint axil_cycle = 0;
@@ -251,7 +251,7 @@ module che_tb;
 
   task automatic load_common_file();
     string path;
-    // $readmemh only warns about a missing file, so the words start as a pattern no case has
+    // $readmemh only warns about a missing file, so the words start as a pattern no file has
     path = "tests/cases/common.hex";
     foreach (common_words[k]) common_words[k] = '1;
     $readmemh(path, common_words);
@@ -308,12 +308,24 @@ module che_tb;
     return {$urandom, $urandom};
   endfunction
 
-  // reset bookkeeping, counted in edges of each clock
+  // reset bookkeeping, counted in edges of each clock since the reset was last asserted
   int core_low_in_core = 0;
   int core_low_in_axil = 0;
   int axil_low_in_axil = 0;
   int core_low_in_dfe = 0;
   int dfe_low_in_dfe = 0;
+  int core_quiet_in_dfe = 0;
+
+  always @(negedge core_rst_n) begin
+    core_low_in_core = 0;
+    core_low_in_axil = 0;
+    core_low_in_dfe = 0;
+    core_quiet_in_dfe = 0;
+  end
+
+  always @(negedge axil_rst_n) axil_low_in_axil = 0;
+
+  always @(negedge dfe_rst_n) dfe_low_in_dfe = 0;
 
   // sample stream
   typedef struct packed {
@@ -333,7 +345,7 @@ module che_tb;
   longint window_done [int];
   int next_window_id = 0;
   bit stream_inside = 1'b0;
-  int core_quiet_in_dfe = 0;
+  event window_closed;
 
   always @(posedge dfe_clk) begin
     dfe_low_in_dfe = dfe_rst_n ? 0 : dfe_low_in_dfe + 1;
@@ -353,7 +365,10 @@ module che_tb;
       if (!stream_inside && beat_now.user) stream_inside = 1'b1;
       if (stream_inside && beat_now.last) stream_inside = 1'b0;
       beats_accepted++;
-      if (beat_now.last && beat_now.tag >= 0) window_done[beat_now.tag] = core_cycle;
+      if (beat_now.last && beat_now.tag >= 0) begin
+        window_done[beat_now.tag] = core_cycle;
+        -> window_closed;
+      end
       beat_loaded = 1'b0;
     end
 
@@ -406,6 +421,8 @@ module che_tb;
   int optional_kept = 0;
   int optional_lost = 0;
   longint worst_latency = 0;
+  longint first_word_cycle = 0;
+  longint last_span = -1;
   bit latency_report = 1'b0;
 
   function automatic void expect_record(input int c, input int id, input int kind);
@@ -485,8 +502,10 @@ module che_tb;
       if (shown > 4) note($sformatf("record %s: %0d words differ in all", name, shown));
     end
 
+    last_span = -1;
     if (head.id >= 0 && window_done.exists(head.id)) begin
       longint latency;
+      last_span = first_word_cycle - window_done[head.id];
       latency = core_cycle - window_done[head.id];
       if (latency > worst_latency) worst_latency = latency;
       if (latency_report) note($sformatf("record %s: %0d cycles from window to last word", name, latency));
@@ -524,6 +543,7 @@ module che_tb;
       if (record_words.size() > 0) note($sformatf("record cut by core reset after %0d words", record_words.size()));
       record_words.delete();
     end else if (m_valid_s && m_axis_tready) begin
+      if (record_words.size() == 0) first_word_cycle = core_cycle;
       record_words.push_back(m_data_s);
       if (m_last_s) close_record(1'b1);
       else if (record_words.size() >= record_limit()) close_record(1'b0);
@@ -591,8 +611,8 @@ module che_tb;
     end
   end
 
-  // One engine per direction, so that the handshake code exists once and a write and a read can be
-  // offered in the same cycle. A caller hands over its transfer and waits in the same time step.
+  // one engine per direction, so that a write and a read can be offered in the same cycle and the
+  // handshake is compiled once; a caller hands over its transfer and waits
   logic [12:0] write_address = '0;
   logic [31:0] write_data = '0;
   logic [3:0] write_strobe = '0;
@@ -605,8 +625,8 @@ module che_tb;
   int reads_issued = 0;
   int reads_done = 0;
 
-  // Coroutines drive 1 ns after an edge: in this simulator a value assigned by a process that
-  // wakes on an edge can still reach the flops of that same edge.
+  // initial blocks and tasks drive 1 ns after an edge, because in this simulator a value that such
+  // a process assigns on waking at an edge can still reach the flops of that edge
   real drive_delay = 1.0;
 
   initial begin : write_engine
@@ -726,6 +746,17 @@ module che_tb;
     read_register(ADDR_STATUS, status);
   endtask
 
+  // a slot that starts on an idle core runs from a few cycles after tlast to a few cycles before
+  // its first word, so SLOT_CYCLES must be close to the span the bench measured
+  task automatic check_slot_cycles(input string what);
+    logic [31:0] cycles;
+    read_register(ADDR_SLOT_CYCLES, cycles);
+    if (last_span < 0) report_error({"no span measured for ", what});
+    else if (longint'(cycles[15:0]) > last_span || longint'(cycles[15:0]) + 40 < last_span)
+      report_error($sformatf("SLOT_CYCLES %0d after %s, but %0d cycles from tlast to the first word", cycles[15:0], what,
+                             last_span));
+  endtask
+
   task automatic check_drops(input int short_count, input int long_count, input int cut_count);
     check_register(ADDR_DROPS, {8'h0, 8'(cut_count), 8'(long_count), 8'(short_count)}, 32'h00FF_FFFF, "DROPS");
   endtask
@@ -762,7 +793,7 @@ module che_tb;
     write_register(ADDR_THRESHOLD, case_threshold(c));
   endtask
 
-  // Beats first .. first + length - 1 of a case; beats past the case's own data are random.
+  // beats first to first + length - 1 of a case, random past the case's own data
   task automatic queue_window_part(input int c, input int first, input int length, input int extra_user, input int kind,
                                    output int id);
     logic [63:0] data;
@@ -815,7 +846,7 @@ module che_tb;
     end
   endtask
 
-  task automatic wait_quiet(input longint cycles);
+  task automatic wait_quiet(input int cycles);
     core_cycles(cycles);
     if (record_words.size() > 0) report_error("a record is being sent where none was expected");
   endtask
@@ -888,8 +919,7 @@ module che_tb;
     if (dfe) dfe_rst_n = 1'b1;
   endtask
 
-  // Assert the chosen resets in random order a few hundred picoseconds apart, hold each for
-  // exactly the minimum and release in the same order.
+  // chosen resets in random order, under a nanosecond apart, each held for exactly the minimum
   task automatic apply_resets_shuffled(input bit core, input bit axil, input bit dfe);
     int order [3];
     int pick;
@@ -981,7 +1011,6 @@ module che_tb;
     longint spacing [8];
     longint start;
     logic [31:0] status;
-    logic [31:0] cycles;
     int id [8];
 
     // average spacing 25,000; windows 2 and 5 arrive during the rebuild of the slot before
@@ -1017,11 +1046,7 @@ module che_tb;
     check_register(ADDR_SLOTS_DONE, 32'd8, 32'hFFFF, "SLOTS_DONE");
     check_register(ADDR_STALLS, 32'd0, 32'hFFFF, "STALLS");
     check_drops(0, 0, 0);
-    read_register(ADDR_SLOT_CYCLES, cycles);
-    if (cycles[15:0] == 0 || longint'(cycles[15:0]) > SLOT_LIMIT)
-      report_error($sformatf("SLOT_CYCLES reads %0d", cycles[15:0]));
-    else
-      note($sformatf("SLOT_CYCLES of the last slot: %0d", cycles[15:0]));
+    check_slot_cycles("the last workload slot");
   endtask
 
   // GSM: every TSC, one path (even) and multipath (odd), threshold and saturation
@@ -1046,6 +1071,7 @@ module che_tb;
       write_config(c);
       queue_window(c);
       wait_records(20000);
+      check_slot_cycles(names[k]);
     end
     write_register(ADDR_CTRL, 32'h0);
     wait_quiet(1000);
@@ -1331,6 +1357,9 @@ module che_tb;
     bit pattern [7][3];
     int id;
     int cut_window;
+    int kept_before;
+    string kept_map [3];
+    longint first_beat;
     logic [31:0] drops;
 
     case_index("gsm_saturate", sweep_old);
@@ -1349,16 +1378,17 @@ module che_tb;
       check_slot_after_reset($sformatf("resets core %0d axil %0d dfe %0d", pattern[k][0], pattern[k][1], pattern[k][2]));
     end
 
-    // Reset edge swept over the cycles from tlast to the end of the hand-off. The swept window may be
-    // lost or kept, but never doubled, and the next slot must be whole.
+    // reset swept from the edge that takes tlast to past the end of the hand-off; the swept window
+    // may be lost or kept, never doubled, and the next slot must be whole
     cut_window = 0;
+    kept_map = '{"", "", ""};
     for (int offset = 0; offset < 64; offset++) begin
       for (int kind = 0; kind < 3; kind++) begin
         if (kind == 2 && offset % 4 != 0) continue;
+        kept_before = optional_kept;
         queue_window_part(sweep_old, 0, 36, -1, OPTIONAL, id);
-        wait_window(id);
-        core_cycles(offset);
-        #($urandom_range(8000) / 1000.0);
+        @(window_closed);
+        #(offset * core_period + $urandom_range(8900) / 1000.0);
         case (kind)
           0: apply_resets_shuffled(1'b0, 1'b0, 1'b1);
           1: apply_resets_shuffled(1'b1, 1'b0, 1'b0);
@@ -1368,13 +1398,55 @@ module che_tb;
         core_cycles(10);
         if (kind == 2) rewrite_registers();
         check_slot_after_reset($sformatf("reset %0d at cycle %0d after tlast", kind, offset));
+        kept_map[kind] = {kept_map[kind], (optional_kept != kept_before) ? "k" : "-"};
       end
     end
+    note({"windows kept (k) or lost (-) by cycle after tlast, dfe reset:  ", kept_map[0]});
+    note({"                                               core reset: ", kept_map[1]});
+    note({"                              all three, every fourth cycle: ", kept_map[2]});
     wait_quiet(2000);
     note($sformatf("swept windows: %0d processed, %0d lost to the reset", optional_kept, optional_lost));
     read_register(ADDR_DROPS, drops);
     if (drops[15:0] != 16'h0) report_error($sformatf("DROPS %06h after the sweep, no short or long window was sent", drops[23:0]));
     if (int'(drops[23:16]) > cut_window) report_error($sformatf("DROP_CUT %0d after windows that were complete", drops[23:16]));
+
+    // test_mode bypasses the reset synchronizers: each reset acts at once
+    test_mode = 1'b1;
+    ready_mode = READY_HOLD;
+    queue_window_part(sweep_new, 51, 36, -1, NO_RECORD, id);
+    wait_result_offered(20000);
+    core_cycles(10);
+    core_rst_n = 1'b0;
+    #(core_period / 2.0);
+    if (m_axis_tvalid) report_error("m_axis_tvalid high one cycle into a core reset with test_mode set");
+    #(RESET_MIN_NS);
+    release_after_edge(0, 1'b1, 1'b0, 1'b0);
+    ready_mode = READY_ALWAYS;
+    wait_quiet(500);
+
+    write_register(ADDR_IRQ_ENABLE, 32'h7);
+    axil_rst_n = 1'b0;
+    #(core_period / 2.0);
+    if (s_axil_awready || s_axil_arready) report_error("AXI4-Lite ready one cycle into an axil reset with test_mode set");
+    #(RESET_MIN_NS);
+    release_after_edge(1, 1'b0, 1'b1, 1'b0);
+    check_register(ADDR_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE after an axil reset with test_mode set");
+    rewrite_registers();
+
+    first_beat = beats_accepted;
+    queue_window_part(sweep_new, 0, case_length(sweep_new), -1, NO_RECORD, id);
+    while (beats_accepted < first_beat + 20) @(posedge dfe_clk);
+    dfe_rst_n = 1'b0;
+    #(dfe_period / 2.0);
+    if (s_axis_tready) report_error("s_axis_tready high one cycle into a dfe reset with test_mode set");
+    #(RESET_MIN_NS);
+    release_after_edge(2, 1'b0, 1'b0, 1'b1);
+    wait_stream_idle();
+    core_cycles(200);
+    check_drops(0, 0, 1);
+    test_mode = 1'b0;
+    check_slot_after_reset("the resets with test_mode set");
+    wait_quiet(1000);
   endtask
 
   // register bus
@@ -1410,6 +1482,7 @@ module che_tb;
     longint target;
     longint accept_delay;
     longint release_edge;
+    longint busy_low;
     int outcome [5];
     bit dipped;
 
@@ -1486,6 +1559,10 @@ module che_tb;
     check_slverr_write(pinv_address(3, 1), 32'hDEAD_BEEF, "PINV during a slot");
     check_slverr_read(pinv_address(3, 1), "PINV during a slot");
     wait_not_busy(TD_SLOT_TIMEOUT);
+    busy_low = core_cycle;
+    wait_result_offered(TD_SLOT_TIMEOUT);
+    if (core_cycle > busy_low + 200)
+      report_error($sformatf("STATUS.BUSY fell %0d cycles before the record was offered", core_cycle - busy_low));
     check_register(gram_address(2 * 128 + 7), common_words[32 + 2 * 128 + 7][31:0], '1, "GRAM word after the locked write");
     check_register(pinv_address(3, 0), common_words[544 + 3][31:0], '1, "PINV word after the locked write");
     check_register(pinv_address(3, 1), common_words[544 + 3][63:32], '1, "PINV word after the locked write");
@@ -1515,10 +1592,10 @@ module che_tb;
     axil_cycles(3);
     if (irq) report_error("irq high after IRQ_STATUS was cleared");
 
-    // W1C of RECORD_DONE in the cycle of a new RECORD_DONE event. The event comes a fixed number
-    // of cycles after START because the window is already waiting, and irq shows the bit one edge
-    // later. The clear is aimed at five edges around the event; only the middle one may leave the
-    // bit set without a dip on irq.
+    // a W1C clear of RECORD_DONE in the cycle of a new RECORD_DONE event: the event follows START by
+    // a fixed number of cycles when the window is already waiting, and irq shows the bit one edge
+    // later; the clear is aimed at five edges around the event, and only a clear in the event's own
+    // cycle leaves the bit set without a dip on irq
     write_register(ADDR_IRQ_ENABLE, IRQ_RECORD_DONE);
     queue_window_part(gsm, 0, case_length(gsm), -1, EXACT, id);
     wait_window(id);
@@ -1551,7 +1628,7 @@ module che_tb;
       core_cycles(50);
       @(posedge axil_clk);
       start_command();
-      target = write_handshake + (rise_edge - command_edge) - (fall_edge - clear_edge) + longint'(k - 2);
+      target = write_handshake + (rise_edge - command_edge) - (fall_edge - clear_edge) + longint'(k) - 2;
       dipped = 1'b0;
       fork
         begin
@@ -1623,6 +1700,29 @@ module che_tb;
     join
     if (write_handshake <= release_edge) report_error("a write was accepted during the core reset");
     check_register(ADDR_THRESHOLD, 32'h8765_4321, '1, "THRESHOLD written across the core reset");
+
+    // core reset in each of the first cycles of a register access: the access completes after release
+    for (int k = 0; k < 4; k++) begin
+      value = $urandom;
+      @(posedge axil_clk);
+      fork
+        write_register(ADDR_THRESHOLD, value);
+        begin
+          axil_cycles(k + 1);
+          #(drive_delay + 1.0);
+          apply_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+        end
+      join
+      @(posedge axil_clk);
+      fork
+        check_register(ADDR_THRESHOLD, value, '1, $sformatf("THRESHOLD read with a core reset %0d cycles in", k + 1));
+        begin
+          axil_cycles(k + 1);
+          #(drive_delay + 1.0);
+          apply_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+        end
+      join
+    end
     write_register(ADDR_THRESHOLD, 32'h0);
 
     // one more slot with every register path back in place
@@ -1666,13 +1766,14 @@ module che_tb;
     run_slot(clean);
     run_slot(code3);
     wait_result_offered(TD_SLOT_TIMEOUT);
-    core_cycles(12000);
+    core_cycles(56000);
     read_status(status);
     if ((status & STATUS_RECORD_PENDING) == 0) report_error("STATUS.RECORD_PENDING low with a record held");
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     wait_records(TD_SLOT_TIMEOUT);
     check_register(ADDR_STALLS, 32'd1, 32'hFFFF, "STALLS after a held TD record");
+    check_register(ADDR_SLOT_CYCLES, 32'hFFFF, 32'hFFFF, "SLOT_CYCLES of a slot that waited 56,000 cycles");
 
     // a record released before the next correlation ends: no stall
     ready_mode = READY_HOLD;
@@ -1683,6 +1784,8 @@ module che_tb;
     ready_mode = READY_RANDOM;
     wait_records(TD_SLOT_TIMEOUT);
     check_register(ADDR_STALLS, 32'd1, 32'hFFFF, "STALLS after a short hold");
+    read_register(ADDR_SLOT_CYCLES, status);
+    if (status[15:0] == 16'hFFFF || status[15:0] == 0) report_error($sformatf("SLOT_CYCLES reads %0d after a slot without waiting", status[15:0]));
 
     // GSM waits for a held record
     ready_mode = READY_HOLD;
@@ -1703,6 +1806,7 @@ module che_tb;
     int gsm, gsm_short, td_short, td_offset, long257, long300, threshold;
     int id;
     longint first;
+    logic [1:0] held;
     logic [31:0] status;
 
     case_index("gsm_tsc2", gsm);
@@ -1797,6 +1901,20 @@ module che_tb;
     start_command();
     wait_records(20000);
 
+    // with both banks free, each window goes to the other bank than the window before
+    for (int k = 0; k < 4; k++) begin
+      queue_window_part(gsm, 0, case_length(gsm), -1, NO_RECORD, id);
+      wait_window(id);
+      core_cycles(100);
+      read_status(status);
+      if (k > 0 && status[5:4] != ~held)
+        report_error($sformatf("window %0d went to BANK_HELD %b after %b", k, status[5:4], held));
+      held = status[5:4];
+      expect_record(gsm, id, EXACT);
+      start_command();
+      wait_records(20000);
+    end
+
     // DROP_SHORT saturates at 255
     write_register(ADDR_CTRL, 32'h1);
     for (int k = 0; k < 260; k++) queue_raw_beats(1, 0, 0);
@@ -1806,7 +1924,7 @@ module che_tb;
     queue_window(gsm);
     wait_records(20000);
     wait_quiet(1000);
-    check_register(ADDR_SLOTS_DONE, 32'd9, 32'hFFFF, "SLOTS_DONE");
+    check_register(ADDR_SLOTS_DONE, 32'd13, 32'hFFFF, "SLOTS_DONE");
   endtask
 
   // main

@@ -123,3 +123,23 @@ set sync_flops {*sync.sync_stage* *reset*.reset_stage*}
 set place_density 0.62
 set core_clock_period 8.6806
 set signoff_core_clock_period 8.9799
+
+# clock tree
+set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap master $sram_masters {view_file lib ${master}_fast_1p32V_m55C.lib}]]
+set typical_libs [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  [lmap master $sram_masters {view_file lib ${master}_typ_1p20V_25C.lib}]]
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set balanced_clocks {core_clk axil_clk}
+set balance_buffer sg13g2_buf_4
+set balance_tolerance 0.04
+set setup_margin 0.0
+set hold_margin 0.1
+
+# routing
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell {sg13g2_antennanp A}
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules_file $platform_dir/rcx_patterns.rules

@@ -20,9 +20,13 @@ def main():
     if not args.def_file.is_file():
         sys.exit(f"layout_picture: missing {args.def_file}")
     masters = sorted(set(re.findall(r"\bRM_IHPSG13_\w+", args.def_file.read_text())))
+    # the flow platform's views, as the layout scripts read them, and the PDK's where it has none
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-    lefs = [kit / "sg13g2_stdcell/lef/sg13g2_tech.lef", kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-    lefs += [kit / f"sg13g2_sram/lef/{master}.lef" for master in masters]
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
+    lefs = [platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef"]
+    for master in masters:
+        view = platform / f"{master}.lef"
+        lefs.append(view if view.is_file() else kit / f"sg13g2_sram/lef/{master}.lef")
     for path in lefs:
         if not path.is_file():
             sys.exit(f"layout_picture: missing {path}")

@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(slow_1p08V_125C) with 5% OCV and 3% setup uncertainty, and with ideal clocks
+before the clock tree. Area is the standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 16 16 10 10 8 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Trial synthesis <trial_synthesis.rst>`_
+     - synthesis
+     - +0.23 at 8.6806 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 786,358 (51,601 cells)
+   * - `First placement <placement.rst>`_, kit LEF
+     - placement
+     - +0.35 at 8.6806, +0.39 at 8.9799
+     - 0
+     - not timed
+     - 0.098
+     - not routed
+     - 892,249
+   * - `Placement <placement.rst>`_, ready outputs fixed
+     - placement
+     - +0.88 at 8.6806, +1.17 at 8.9799
+     - 0
+     - -0.689 (slow)
+     - 0.099
+     - not routed
+     - 933,281 (57,525 cells)

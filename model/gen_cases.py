@@ -124,6 +124,106 @@ def data_packet(rng, length, amplitude=3000.0):
     return beats
 
 
+# residual sweeps
+
+LEVEL_GAIN = 4000
+SWEEP_OFFSET = 4
+SWEEP_LENGTH = 34
+RESIDUAL_SPAN = model.GSM_SYMBOLS - model.GSM_TAPS + 1
+
+# a tap power is 2^31 at most, so this THRESHOLD keeps no tap and the residual is the derotated window
+NO_TAPS = 0xFFFFFFFF
+
+
+# envelope power, peak amplitude, noise sigma per component, (frequency, phase) of each antenna;
+# together the seven cases take q through every value from 0 to 14
+TONES = [
+    (2, 30000, 0.3, [(-2.16, 0.4), (-0.196, 1.9)]),
+    (1, 8000, 1.0, [(-2.553, 0.4), (2.553, 1.9)]),
+    (4, 2000, 3.0, [(-2.16, 0.4), (-1.374, 1.9)]),
+    (2, 30000, 30.0, [(-2.945, 0.4), (-1.767, 1.9)]),
+    (3, 8000, 10.0, [(-2.553, 0.4), (0.196, 1.9)]),
+    (2, 500, 100.0, [(-2.945, 0.4), (-1.767, 1.9)]),
+    (2, 500, 30.0, [(1.374, 0.4), (2.16, 1.9)]),
+]
+
+
+def level_samples(rng, tsc, gain, sigma, offset, length):
+    """One antenna: one-path burst of complex integer gain, plus noise of sigma per component."""
+    training = model.tsc_symbols(tsc)
+    samples = []
+    for n in range(-offset, length - offset):
+        symbol = training[n] if 0 <= n < model.GSM_SYMBOLS else rng.choice((1, -1))
+        x = gain * symbol * 1j ** (n % 4) + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        samples.append(to_sample(x))
+    return samples
+
+
+def tone_samples(rng, amplitude, omega, phase, power, sigma, offset, length):
+    """One antenna: tone burst with a sin^power envelope over the residual span, plus noise."""
+    samples = []
+    for n in range(-offset, length - offset):
+        x = complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        k = n - (model.GSM_TAPS - 1)
+        if 0 <= k < RESIDUAL_SPAN:
+            envelope = math.sin(math.pi * (k + 1) / (RESIDUAL_SPAN + 1)) ** power
+            x += amplitude * envelope * cmath.exp(1j * (omega * n + phase))
+        samples.append(to_sample(x))
+    return samples
+
+
+def residual_bitlen(tables, cfg, samples):
+    window = [model.pack_beat(s, s) for s in samples]
+    result = model.process_slot(cfg, tables["codes"], tables["gram"], tables["pinv"], window)
+    return result["R"][0][0][0].bit_length()
+
+
+def level_antenna(tables, cfg, seed, gain, target):
+    """Noise draw for one antenna whose residual power R(0) has bitlen target."""
+    # the fit removes about 8 of the 19 residual dimensions when it keeps its taps
+    share = 1.0 if cfg["threshold"] == NO_TAPS else 0.6
+    base = math.sqrt(1.5 * 2 ** (target - 1) / (2 * RESIDUAL_SPAN * share))
+    # draws alternate over half an octave of sigma either side of the estimate
+    for trial in range(200):
+        rng = random.Random(seed * 1000 + trial)
+        sigma = base * 2 ** ((trial % 9 - 4) / 8.0)
+        samples = level_samples(rng, cfg["tsc"], gain, sigma, cfg["offset"], SWEEP_LENGTH)
+        if residual_bitlen(tables, cfg, samples) == target:
+            return samples, sigma
+    raise ValueError("no noise draw gives bitlen(R0) = %d" % target)
+
+
+def reciprocal_shifts(lags):
+    """q = 15 - bitlen(E) of every order, recorded from the model's own Levinson-Durbin."""
+    shifts = []
+    original = model.reciprocal
+
+    def recording(energy):
+        inverse, shift = original(energy)
+        shifts.append(shift)
+        return inverse, shift
+
+    model.reciprocal = recording
+    try:
+        model.levinson(lags)
+    finally:
+        model.reciprocal = original
+    return shifts
+
+
+def sweep_reach(results):
+    """bitlen(R0) and q values reached by the gsm_level and gsm_tone cases."""
+    bitlens = set()
+    shifts = set()
+    for name, result in results.items():
+        if name.startswith("gsm_level_"):
+            bitlens.update(lags[0][0].bit_length() for lags in result["R"])
+        if name.startswith("gsm_tone_"):
+            for lags in result["R"]:
+                shifts.update(reciprocal_shifts(lags))
+    return bitlens, shifts
+
+
 # case list
 
 def config(mode=model.TD, tsc=0, code_select=0, offset=16, shift=5, threshold=0):
@@ -216,6 +316,35 @@ def build_cases(tables):
         beats.append(model.pack_beat((level, -32768), (-32768, level)))
     add("gsm_saturate", config(mode=model.GSM, tsc=3, offset=10, shift=9), beats)
 
+    # residual power sweep: one-path bursts under noise from a fraction of an LSB to full scale, one
+    # case per pair of bitlen(R0) targets; full-scale noise needs NO_TAPS to pass 2^35, because
+    # the fit removes about 8 of the 19 residual dimensions
+    pairs = [(level, level + 17) for level in range(1, 18)] + [(35, 36)]
+    for index, targets in enumerate(pairs):
+        threshold = NO_TAPS if targets[0] == 35 else 0
+        cfg = config(mode=model.GSM, tsc=index % 8, offset=SWEEP_OFFSET, threshold=threshold)
+        antennas = []
+        channels = []
+        snr_db = []
+        for antenna, target in enumerate(targets):
+            gain = LEVEL_GAIN * 1j ** ((index + antenna) % 4)
+            samples, sigma = level_antenna(tables, cfg, 600 + 2 * index + antenna, gain, target)
+            antennas.append(samples)
+            channels.append([gain / LEVEL_GAIN])
+            snr_db.append(20 * math.log10(LEVEL_GAIN / (sigma * math.sqrt(2))))
+        add("gsm_level_%02d" % targets[0], cfg, [model.pack_beat(*s) for s in zip(*antennas)],
+            channels, float(LEVEL_GAIN), min(snr_db))
+
+    # strongly predictable residuals: tone bursts on small noise, so that E falls far over the
+    # orders and q = 15 - bitlen(E) takes every value; no tap is kept, so the residual is the burst
+    for index, (power, amplitude, sigma, antennas) in enumerate(TONES):
+        rng = random.Random(500 + index)
+        samples = [tone_samples(rng, amplitude, omega, phase, power, sigma, SWEEP_OFFSET, SWEEP_LENGTH)
+                   for omega, phase in antennas]
+        add("gsm_tone_%02d" % (index + 1),
+            config(mode=model.GSM, tsc=index % 8, offset=SWEEP_OFFSET, threshold=NO_TAPS),
+            [model.pack_beat(*s) for s in zip(*samples)], None, float(amplitude), None)
+
     # dropped windows
     rng = random.Random(400)
     channels = [random_channel(rng, 2, 6), random_channel(rng, 2, 6)]
@@ -263,13 +392,15 @@ def debug_text(name, cfg, result):
     return "\n".join(lines) + "\n"
 
 
-def generate():
-    """Return {file name: text} for every generated file."""
+def generate(results=None):
+    """Return {file name: text} for every generated file, and fill results with each slot's result."""
     tables = build_tables()
     files = {"common.hex": "\n".join(hex_lines(common_entries(tables))) + "\n"}
     for case in build_cases(tables):
         result = model.process_slot(case["cfg"], tables["codes"], tables["gram"], tables["pinv"],
                                     case["window"])
+        if results is not None:
+            results[case["name"]] = result
         entries = case_entries(case["cfg"], case["window"], result["record"])
         files[case["name"] + ".hex"] = "\n".join(hex_lines(entries)) + "\n"
         files[case["name"] + ".debug.json"] = debug_text(case["name"], case["cfg"], result)
@@ -283,9 +414,14 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    for name, text in sorted(generate().items()):
+    results = {}
+    for name, text in sorted(generate(results).items()):
         with open(os.path.join(args.out, name), "w") as handle:
             handle.write(text)
+
+    bitlens, shifts = sweep_reach(results)
+    print("bitlen(R0) of the level sweep: %s" % " ".join(str(v) for v in sorted(bitlens)))
+    print("q of the tone sweep: %s" % " ".join(str(v) for v in sorted(shifts)))
 
 
 if __name__ == "__main__":

@@ -212,6 +212,11 @@ def test_shift_5_and_6_agree(slots):
 
 # GSM
 
+def estimated(case):
+    # the level sweep goes far below 20 dB, where the taps no longer follow the channel
+    return case["channels"] is not None and case["snr_db"] is not None and case["snr_db"] >= 20
+
+
 def test_gsm_taps_match_float(tables, slots):
     for case, result in active(slots, model.GSM):
         cfg = case["cfg"]
@@ -230,7 +235,9 @@ def test_gsm_taps_match_float(tables, slots):
 def test_gsm_one_path_gives_single_tap(slots):
     checked = 0
     for case, result in active(slots, model.GSM):
-        for antenna, channel in enumerate(case["channels"] or []):
+        if not estimated(case):
+            continue
+        for antenna, channel in enumerate(case["channels"]):
             if len(channel) != 1:
                 continue
             # the noise puts about 0.025 rms on every tap, a missing derotation 0.5 and more
@@ -243,7 +250,7 @@ def test_gsm_one_path_gives_single_tap(slots):
 
 def test_gsm_multipath_recovers_channel(slots):
     for case, result in active(slots, model.GSM):
-        if case["channels"] is None:
+        if not estimated(case):
             continue
         for antenna, channel in enumerate(case["channels"]):
             expected = np.zeros(8, dtype=complex)
@@ -280,12 +287,44 @@ def test_levinson_matches_float(slots):
                 assert result["power_word"][antenna] == 0
                 continue
             a, power = float_levinson(lags)
+            if power < lags[0].real / 16:
+                # past 12 dB of prediction gain the 16-bit lags and Q3.12 coefficients no longer
+                # pin the solution; test_predictable_residuals covers these
+                continue
             fixed = as_complex(result["a"][antenna]) / 4096
             assert np.max(np.abs(fixed - a)) < 0.005, case["name"]
             z = result["z"][antenna]
             assert abs(result["E"][antenna] * 2.0 ** z / power - 1) < 0.005, case["name"]
             checked += 1
     assert checked > 40
+
+
+def test_predictable_residuals(slots):
+    checked = 0
+    for name, (case, result) in slots.items():
+        if not name.startswith("gsm_tone_"):
+            continue
+        for antenna in range(2):
+            lags = as_complex(result["R"][antenna])
+            _, power = float_levinson(lags)
+            if power >= lags[0].real / 16:
+                continue
+            assert result["E"][antenna] * 2.0 ** result["z"][antenna] < lags[0].real / 8, name
+            checked += 1
+    assert checked >= 8
+
+
+def test_sweeps_reach_every_normalization(slots):
+    bitlens, shifts = gen_cases.sweep_reach({name: result for name, (case, result) in slots.items()})
+    assert set(range(1, 37)) <= bitlens
+    assert shifts == set(range(15))
+
+
+def test_reciprocal_shifts_follow_the_energy():
+    assert gen_cases.reciprocal_shifts([(20000, 0)] + [(0, 0)] * 4) == [0, 0, 0, 0]
+    shifts = gen_cases.reciprocal_shifts([(20000, 0), (19000, 300), (17000, 500), (15000, 600), (12000, 600)])
+    assert len(shifts) == 4 and shifts[0] == 0 and shifts[-1] > 0
+    assert shifts == sorted(shifts)
 
 
 def test_normalized_lags_fit_16_bits(slots):

@@ -1049,16 +1049,26 @@ module che_tb;
     check_slot_cycles("the last workload slot");
   endtask
 
-  // GSM: every TSC, one path (even) and multipath (odd), threshold and saturation
+  // GSM: every TSC, one path (even) and multipath (odd), threshold, saturation and the residual sweeps
   task automatic test_gsm();
     string names [10];
+    string sweep [25];
     int c;
     names = '{"gsm_tsc0", "gsm_tsc1", "gsm_tsc2", "gsm_tsc3", "gsm_tsc4", "gsm_tsc5", "gsm_tsc6", "gsm_tsc7",
               "gsm_threshold", "gsm_saturate"};
+    for (int k = 0; k < 17; k++) sweep[k] = $sformatf("gsm_level_%02d", k + 1);
+    sweep[17] = "gsm_level_35";
+    for (int k = 0; k < 7; k++) sweep[18 + k] = $sformatf("gsm_tone_%02d", k + 1);
     load_common();
     stream_gap_max = 2;
     foreach (names[k]) begin
       case_index(names[k], c);
+      run_slot(c, EXACT, 20000);
+    end
+
+    // residual power and predictability sweeps
+    foreach (sweep[k]) begin
+      case_index(sweep[k], c);
       run_slot(c, EXACT, 20000);
     end
     wait_records(40000);
@@ -1075,7 +1085,7 @@ module che_tb;
     end
     write_register(ADDR_CTRL, 32'h0);
     wait_quiet(1000);
-    check_register(ADDR_SLOTS_DONE, 32'd18, 32'hFFFF, "SLOTS_DONE");
+    check_register(ADDR_SLOTS_DONE, 32'd43, 32'hFFFF, "SLOTS_DONE");
     check_drops(0, 0, 0);
   endtask
 

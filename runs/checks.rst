@@ -1,0 +1,43 @@
+==========================
+Own checks on a bad input
+==========================
+
+Each check that the project writes was run once on an input with a planted
+fault, to see it fail. The faults were made in copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Planted fault
+     - Result
+   * - ``scripts/check_floorplan.py``
+     - placed DEF with ``irq`` moved to the south edge
+     - ``FAIL pin sides: 35 east, 131 south, 70 west; wrong: irq south``,
+       39 passed, 1 failed, exit 1
+   * - ``scripts/check_floorplan.py``
+     - floorplan DEF with ACC0 in R0
+     - ``FAIL macro ACC0: u_acc0.u_macro R0 on the island, pins facing
+       south``, exit 1
+   * - ``scripts/check_floorplan.py``
+     - DEF with one scan chain cut
+     - the chain check failed, exit 1
+   * - ``model/test_model.py``
+     - GSM derotation by j^+1, a sign flip in the correlation's Q part, a
+       sign flip inside the conj(a) product of the Levinson-Durbin update,
+       one at a time
+     - 4, 4 and 2 tests failed
+   * - equivalence of the placed netlist (``make equivalence``)
+     - one nand2 of the placed netlist changed into a nor2
+     - not equivalent, make stopped
+   * - top-level testbench
+     - 11 RTL faults in copies of ``rtl/`` (W1C priority, START_IGNORED,
+       fixed shift, window opening without tuser, DROP counter wrapping,
+       older-window choice, tready during a core reset, stall flag, BUSY and
+       SLOT_CYCLES ending early, test_mode bypass, bank preference)
+     - all 11 caught
+
+The SCE rewiring of ``tools/scan_enable_gates.py`` stops on a clock gate whose
+test pin is on another net. That branch has not been seen to fire on a
+netlist.

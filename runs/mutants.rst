@@ -1,0 +1,43 @@
+=======
+Mutants
+=======
+
+``signoff run signoff/che.toml --only bench,mutants`` on the bench with the
+GSM level and tone cases: 27 of 30 mutants over all modules caught (bar 26) and
+18 of 20 in control logic (bar 14). The run before those cases caught 26 and
+17, and left the two normalization encoders below as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 24
+     - ``che_levinson.sv`` bit 3 of a constant in the priority encoder
+       of bitlen(R(0))
+     - survived, then caught by gsm_level_10 (R(0) with bitlen 10)
+   * - 96
+     - ``che_reciprocal.sv`` bit 0 of a constant in q = 15 - bitlen(E)
+     - survived, then caught by gsm_tone_01 (q = 8)
+   * - 6
+     - test pin of the residual unit's clock gate inverted
+     - survives. In the functional mode the gate then never stops the
+       clock. Every register behind it has its own enable, so only power
+       changes.
+   * - 16, 19
+     - read enable of GRAM and of OUT held high during writes
+     - survive. The SRAM then also drives the written word on its read
+       port, which no unit reads after a write.
+   * - 110
+     - the dfe_clk synchronizer of core_ready loses its reset
+     - survives. It is flushed by the first two dfe_clk edges of any reset,
+       and the specification requires every clock to run during a reset.
+   * - 111
+     - the estimator's ACC request register loses its reset
+     - survives. From a start of ones it writes ACC word 255 once, which
+       no pass reads.
+
+The last four are kept as listed survivors. None of them has a test that
+could see it at the block's ports under the specified operating conditions.

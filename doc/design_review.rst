@@ -7,7 +7,9 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R12 come from that review and rows S1 to S5 from a second
 reading of the plan. Every fault was fixed in the plan before the RTL was
-written, and the specification describes the fixed design.
+written, and the specification describes the fixed design. The fix of R9
+did not bring the block down to the requirement's estimate of about
+32,000 cells, as the specification's section Size explains.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +37,8 @@ written, and the specification describes the fixed design.
      - serious
      - Taps are rounded at 18 - SHIFT bits, with SHIFT taken at slot start,
        so they are in sample units at every shift.
-     - bench run td_modes (one input at several SHIFT values, same lags and
-       whitening)
+     - bench run td_modes (one window at SHIFT 5 and 6, each record checked
+       against the model)
    * - R3
      - Windows closer than about 17,300 cycles. The next slot's correlation
        reads CAP port B in 129 of 130 cycles while the rebuild reads the
@@ -44,9 +46,9 @@ written, and the specification describes the fixed design.
      - serious
      - The next slot starts after the residual unit has read the last
        sample, and the bank is released then. Back to back a slot holds the
-       port for about 21,100 cycles at LANES = 2.
-     - bench run workload (windows arriving during the rebuild), with an
-       assertion of one user per port and cycle
+       port for about 20,640 cycles at LANES = 2.
+     - bench run workload (windows arriving during the rebuild), with the
+       one-user-per-port assertions in rtl/che.sv
    * - R4
      - dfe_rst_n alone while the core reads bank 0. Both banks were freed,
        a new window was written into bank 0 under the running slot, and the
@@ -92,7 +94,8 @@ written, and the specification describes the fixed design.
      - minor
      - A 2-bit sequence number crosses with the window length, and after a
        core reset pending windows are taken oldest first.
-     - bench runs reset_core (both banks full) and backpressure
+     - bench run reset_core (both banks full, the older window in each bank
+       in turn)
    * - R9
      - Cell estimate. 28 multipliers of at least 630 cells each (the PDK
        has no full-adder cell) put LANES = 2 near 40,000 cells and
@@ -100,16 +103,21 @@ written, and the specification describes the fixed design.
        34,000 cycles.
      - serious
      - The lanes' multipliers are the only multipliers, and the residual
-       lags and the fit borrow them. The estimate counts clock buffers,
-       hold cells and repair buffers.
-     - trial synthesis record in runs/ (cells by unit, LANES chosen)
+       lags and the fit borrow them. The trial synthesis still found
+       51,601 cells at LANES = 2 (about 950 cells per multiplier), so the
+       block exceeds 32,000 cells. LANES = 2 is kept because LANES = 3 lies
+       further from it.
+     - the trial synthesis run (runs/trial_synthesis.rst), cells by unit and
+       the lane count
    * - R10
      - The outline gave 56% with no room for macro keep-outs. With 20 um
        keep-outs the placer saw 62%, with 40 um 71%.
      - serious
      - Start utilization counts the core area left after the macros and
-       their 20 um keep-outs, which gives a core of 1,833 by 1,146 um.
-     - floorplan check
+       their 20 um keep-outs, which gives a core of 1,979.04 by 1,236.06 um
+       at 56.05%.
+     - scripts/check_floorplan.py (start utilization, aspect ratio,
+       keep-outs)
    * - R11
      - A base closed at 8.98 ns leaves its multiply-accumulate cones between
        0 and 0.29 ns of slack. At 8.68 ns about 320 accumulator endpoints
@@ -118,8 +126,9 @@ written, and the specification describes the fixed design.
      - Synthesis and timing repair up to the clock tree work against
        8.68 ns, and the routed base is closed and signed off at
        111.36 MHz.
-     - run records in runs/ (placed and clock tree timing at both periods)
-       and the ECO round records
+     - the first placement run (runs/placement.rst), WNS +0.88 ns at
+       8.6806 ns and +1.17 ns at 8.9799 ns. Clock tree timing and the ECO
+       rounds have no run record yet.
    * - R12
      - Clock gates that synthesis infers map to sg13g2_lgcp_1, which has no
        test pin. In shift a gate whose enable is 0 stops its flops and
@@ -127,7 +136,8 @@ written, and the specification describes the fixed design.
      - minor
      - Every clock gate is sg13g2_slgcp_1 with SCE on scan_en, inferred
        gates included.
-     - floorplan check (clock gate cells) and the scan shift simulation
+     - scripts/check_floorplan.py (clock gate cells and their SCE pins).
+       Scan shift simulation not yet written.
    * - S1
      - The GSM residual took samples 0 to 25. Samples 0 to 6 depend on the
        unknown data symbols ahead of the training sequence, so the residual
@@ -148,8 +158,9 @@ written, and the specification describes the fixed design.
      - dfe_rst_n alone while a complete window waited for the core. The
        reset cleared the request, and the window was lost.
      - serious
-     - The core copies length and order and raises busy as soon as it sees
-       a request, and the request stays high until that slot starts.
+     - The core copies the length, records the order and raises busy as
+       soon as it sees a request, so the window survives a dfe reset that
+       clears the request.
      - bench runs reset_dfe and reset_random
    * - S4
      - After a dfe reset the rest of a cut packet was accepted as a whole
@@ -165,4 +176,11 @@ written, and the specification describes the fixed design.
      - serious
      - 150 ps is added to the setup and hold uncertainty between the two
        clocks, and the integration notes state the limit.
-     - sign-off timing of both revisions, between core_clk and axil_clk
+     - the functional and shift-mode constraints. Sign-off timing of the
+       routed block has no run record yet.
+
+The testbench (tb/che_tb.sv) has ten runs: workload, gsm, td_modes,
+reset_dfe, reset_core, reset_axil, reset_random, axil, backpressure and
+windows. Together they cover 99.5% of the RTL lines and 98.8% of its
+branches. The mutation check finds 27 of 30 mutants (the bar is 26) and 18 of
+20 in the control logic (the bar is 14), as runs/mutants.rst records.

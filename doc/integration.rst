@@ -69,16 +69,17 @@ Channel estimator specification, section Resets, describes.
 - dfe_rst_n should be asserted whenever the front-end's stream output is
   reset. Inside a window s_axis_tuser is ignored, so a packet that the
   front-end cuts without tlast would otherwise run into the next one.
-- During a core reset, and for up to 4 core_clk and 4 dfe_clk cycles after
-  it, s_axis_tready is 0 and the front-end must hold its samples.
+- s_axis_tready falls 2 to 3 dfe_clk cycles after core_rst_n is asserted
+  and stays 0 until about 8 dfe_clk cycles after its release, and the
+  front-end must hold its samples meanwhile.
 - scan_en and test_mode are tied to 0 in functional mode.
 
 Pins
 ====
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-south edge, evenly spaced within the spans below. Bus bits run from bit 0
-upward in the direction given.
+Signal pins are on Metal3 at a 3.36 um pitch on the west and east edges and
+on Metal2 at a 2.4 um pitch on the south edge. Each edge's pins are centred
+in the span below and keeps at least 10 um from the macros that bound it.
 
 .. list-table::
    :header-rows: 1
@@ -89,34 +90,34 @@ upward in the direction given.
      - Pins in order
    * - West, north to south
      - between CAP0 and CAP1
-     - s_axis_tdata[0] to [31], s_axis_tvalid, s_axis_tready,
-       s_axis_tlast, s_axis_tuser, dfe_clk, dfe_rst_n, s_axis_tdata[32] to
-       [63]
+     - s_axis_tdata[0] to [31], dfe_rst_n, dfe_clk, s_axis_tuser,
+       s_axis_tlast, s_axis_tready, s_axis_tvalid, s_axis_tdata[32] to [63]
    * - East, north to south
      - between OUT0 and OUT1
-     - m_axis_tdata[0] to [31], m_axis_tvalid, m_axis_tready,
-       m_axis_tlast, irq
+     - m_axis_tdata[0] to [31], m_axis_tlast, m_axis_tvalid,
+       m_axis_tready, irq
    * - South, west to east
-     - between CAP1 and PINV
-     - scan_in[0] to [7], scan_en, test_mode, s_axil_awaddr[0] to [12],
-       s_axil_awvalid, s_axil_awready, s_axil_wdata[0] to [31],
-       s_axil_wstrb[0] to [3], s_axil_wvalid, s_axil_wready,
-       s_axil_bresp[0] to [1], s_axil_bvalid, s_axil_bready, core_clk,
-       core_rst_n, axil_clk, axil_rst_n, s_axil_araddr[0] to [12],
-       s_axil_arvalid, s_axil_arready, s_axil_rdata[0] to [31],
-       s_axil_rresp[0] to [1], s_axil_rvalid, s_axil_rready, scan_out[0]
-       to [7]
+     - between CAP1 and PINV (509 um)
+     - scan_in[7] to [0], scan_en, test_mode, s_axil_awaddr[12] to [0],
+       s_axil_awvalid, s_axil_awready, s_axil_wdata[31] to [0],
+       s_axil_wstrb[3] to [0], s_axil_wvalid, s_axil_wready,
+       s_axil_bresp[1] to [0], s_axil_bvalid, s_axil_bready, axil_clk,
+       axil_rst_n, core_clk, core_rst_n, s_axil_araddr[12] to [0],
+       s_axil_arvalid, s_axil_arready, s_axil_rdata[31] to [0],
+       s_axil_rresp[1] to [0], s_axil_rvalid, s_axil_rready, scan_out[7]
+       to [0]
 
 The west edge carries 70 pins, the east edge 36 and the south edge 130. No
-pin is on the north edge.
+pin is on the north edge. The die is 1,988.64 by 1,251.18 um.
 
 Power
 =====
 
-VDD and VSS are TopMetal1 straps that cross the whole core from north to
-south. The top level connects them with its own TopMetal2, which the block
-leaves free. The block has no power ring. Its abstract blocks Metal1 to
-TopMetal1 over the whole outline, apart from the pins.
+VDD and VSS are TopMetal1 straps, 4.0 um wide every 59.04 um, that cross the
+whole core from north to south. The top level connects them with its own
+TopMetal2, which the block leaves free. The block has no power ring. Its
+abstract blocks Metal1 to TopMetal1 over the whole outline, apart from the
+pins.
 
 Static IR drop within the block is held to 3% of the supply on each rail,
 measured from the TopMetal1 pins. This is the block's own share. The drop in
@@ -126,10 +127,11 @@ budget separately.
 Scan
 ====
 
-The block has 8 scan chains from scan_in[i] to scan_out[i], balanced within
-5%. In shift mode scan_en and test_mode are 1, the reset pins are held high,
-and all three clock pins are driven at 40 ns. The memories are not in the
-chains and their BIST ports are tied off inside the block.
+The block has 8 scan chains from scan_in[i] to scan_out[i], of 900 or 901
+flops each. In shift mode scan_en and test_mode are 1, the reset pins are held
+high, and all three clock pins are driven at 40 ns with one phase. The
+memories are not in the chains and their BIST ports are tied off inside the
+block.
 
 Hand-off views
 ==============

@@ -309,9 +309,11 @@ therefore runs into the next one, and the merged window is processed or
 dropped by its length like any other. A beat that carries both s_axis_tuser
 and s_axis_tlast outside a window is a one-beat window.
 
-A complete window is checked when its slot would start, with the settings
-of that start, and the first rule that applies drops it. A window cut by
-dfe_rst_n is dropped when the core sees the reset.
+A complete window is checked only when its slot could start (with ENABLE 1 or
+a START pending, the estimator idle and CAP port B free), with the settings of
+that moment. DROP_LONG wins when both length rules apply. A window cut by
+dfe_rst_n is dropped when the core sees the cut, a few core_clk cycles after
+the reset.
 
 .. list-table::
    :header-rows: 1
@@ -344,13 +346,18 @@ section Record.
 
 m_axis_tvalid, m_axis_tdata and m_axis_tlast are registers. Once
 m_axis_tvalid is 1 the word and m_axis_tlast hold until m_axis_tready is 1.
-Words of a record may be separated by cycles with m_axis_tvalid = 0.
+Words of a record may be separated by cycles with m_axis_tvalid = 0. With
+m_axis_tready held at 1 the block sends about one word every two core_clk
+cycles, so a TD-SCDMA record takes about 532 cycles and a GSM record about
+52.
 
 m_axis_tready may stay 0 as long as the receiver needs. The next slot still
 starts, and in TD-SCDMA correlates, but its deconvolution or pseudo-inverse
-pass waits until the last word of the current record has been
-accepted, and STALLS counts that slot once. While a stall lasts, windows
-fill the free bank, and then s_axis_tready stays 0 outside a window.
+pass waits until the last word of the current record has been accepted, and
+STALLS counts that slot once. While a stall lasts, windows fill the free bank,
+and then s_axis_tready stays 0 outside a window. GSM slots back to back count
+a stall even with m_axis_tready always 1, because a GSM slot reaches its
+pseudo-inverse pass before the previous record is out.
 
 Register port
 =============
@@ -374,7 +381,8 @@ It handles one transaction at a time.
   address gets SLVERR, and a read of it returns 0. A write to a read-only
   register gets OKAY and has no effect.
 - Byte strobes are honoured for RW and RW1C registers, CMD, CODE, GRAM and
-  PINV. A byte whose strobe is 0 keeps its value.
+  PINV. A byte whose strobe is 0 keeps its value, so a write of CTRL,
+  CMD.START, IRQ_ENABLE or an IRQ_STATUS clear needs s_axil_wstrb[0] = 1.
 - Reserved bits read 0 and ignore writes.
 
 Register map
@@ -511,7 +519,8 @@ Fields
      - unsigned tap power below which a tap is set to 0. 0 keeps every tap.
    * - STATUS.BUSY
      - [0]
-     - a slot runs, from its start until its record is complete in OUT. A
+     - a slot runs, from its start until its record is complete in OUT. The
+       bit is registered, so it rises and falls one core_clk cycle late. A
        dropped window does not set it.
    * - STATUS.RECORD_PENDING
      - [1]
@@ -525,7 +534,8 @@ Fields
      - the core_clk domain is out of reset
    * - STATUS.BANK_HELD
      - [5:4]
-     - bit b is 1 while the core holds capture bank b
+     - bit b is the core's busy level for capture bank b, 1 from the moment
+       the core finds the window until the bank is released
    * - SLOTS_DONE
      - [15:0]
      - counts records whose last word has been accepted, wraps at 2^16
@@ -553,8 +563,9 @@ Fields
      - set when a START is written while one is pending
    * - SLOT_CYCLES
      - [15:0]
-     - core_clk cycles of the last slot, from its start until its record is
-       complete in OUT, saturates at 65535
+     - core_clk cycles of the last slot, from the cycle in which its
+       estimator starts through the cycle in which its record is complete in
+       OUT, both counted, saturates at 65535
    * - CODE[k][w]
      - [31:0]
      - chip t of code k in bits [2(t mod 16) + 1 : 2(t mod 16)] of word
@@ -591,7 +602,12 @@ Concurrent requests
      - SLVERR, no effect, read data 0. Software loads GRAM and PINV with
        ENABLE 0 and BUSY 0.
    * - GRAM or PINV access in progress when core_rst_n is asserted
-     - The access completes with SLVERR.
+     - The access completes with SLVERR and read data 0. A write may or may
+       not have taken effect.
+   * - Access accepted after core_rst_n is asserted and before the ready
+       outputs fall (up to 2 axil_clk cycles)
+     - A register or CODE access completes normally. A GRAM or PINV access
+       completes with SLVERR.
    * - Write of CONFIG, THRESHOLD or CODE during a slot
      - Takes effect at the next slot. A slot copies the registers as they
        stand before the core_clk edge of its start.
@@ -642,7 +658,7 @@ reset.
      - axil_rst_n asserted
    * - s_axis_tready
      - 0 at once
-     - 0 within 4 dfe_clk cycles
+     - 0 after 2 to 3 dfe_clk cycles
      - unaffected
    * - m_axis_tvalid
      - unaffected
@@ -650,7 +666,7 @@ reset.
      - unaffected
    * - s_axil_awready, s_axil_wready, s_axil_arready
      - unaffected
-     - 0 within 4 axil_clk cycles
+     - 0 within 2 axil_clk cycles
      - 0 at once
    * - s_axil_bvalid, s_axil_rvalid
      - unaffected
@@ -662,14 +678,15 @@ reset.
      - 0 at once
    * - Ready again after release
      - s_axis_tready within 4 dfe_clk cycles
-     - s_axis_tready within 4 core_clk and 4 dfe_clk cycles, the register
-       port within 4 core_clk and 4 axil_clk cycles
+     - s_axis_tready within about 8 dfe_clk cycles, the register port
+       within 4 core_clk and 4 axil_clk cycles
      - the register port within 4 axil_clk cycles
 
 s_axis_tready also needs a free bank. A transfer that is offered in the
 first cycle after a release is held by the sender and accepted when the port
 is ready. Beats accepted between the assertion of core_rst_n and the fall of
-s_axis_tready are stored normally.
+s_axis_tready are stored normally. With test_mode = 1 the resets bypass their
+synchronizers, so each acts straight from its pin, on release as well.
 
 A transaction in progress on the register port when axil_rst_n is asserted
 is abandoned, so the AXI4-Lite master must be reset with it. A record cut by

@@ -13,8 +13,9 @@ power to the joint detector. A TD-SCDMA slot gives 128 taps per antenna and a
 GSM slot gives 8.
 
 The block is one flat level on IHP SG13G2 with eight SRAM macros of the PDK
-and about 32,000 placed cells (estimate). It has three clocks, each with its
-own active-low reset.
+and 57,525 placed cells, which is larger than the requirement's estimate
+of about 32,000 (see Size). It has three clocks, each with its own active-low
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,8 @@ for 8.68 ns, and synthesis and timing repair up to the clock tree work against
 The base is closed and signed off at 8.9799 ns.
 
 The top-level parameter ``LANES`` (2 or 3, default 2) sets the number of
-lanes. It is fixed at trial synthesis to the value whose placed cell count
-comes nearer 32,000.
+lanes. The block is built with LANES = 2, because LANES = 3 lies further from
+32,000 cells (see Size).
 
 Units
 =====
@@ -97,30 +98,38 @@ Lanes
 -----
 
 A lane computes one output index for both antennas. It holds two complex
-datapaths, one per antenna, that share a broadcast coefficient (the code chip
-in correlation, the GRAM or PINV coefficient in the other passes). Each
-datapath has a 24-bit complex correlation accumulator that adds one rotated
-sample per cycle through a clear mux, a complex multiplier built from four
-16 x 16 multipliers with a latency of 3 cycles, and a 40-bit complex
-accumulator.
+datapaths, one per antenna. Each datapath has a 24-bit complex correlation
+accumulator that adds one rotated sample per cycle through a clear mux, a
+complex multiplier built from four 16 x 16 multipliers with a latency of
+3 cycles, and a 40-bit complex accumulator. The lanes of an antenna share a
+broadcast operand, which has one copy per antenna: the code chip in
+correlation, the GRAM coefficient in deconvolution and the derotated sample
+in the GSM pass.
 
-In a pass, the samples of each antenna (or its rounded correlations) move
-through a shift register of LANES entries that is fed by one memory read per
-cycle. After 128 cycles the LANES results of each antenna are written out and
-the next batch starts. A pass takes ceil(128 / LANES) batches of
-128 + LANES cycles, and lanes past index 127 in the last batch are idle.
+In a TD-SCDMA pass the samples of each antenna (or its rounded correlations)
+move through a shift register of LANES entries that is fed by one memory read
+per cycle. A batch computes LANES outputs in 127 + LANES cycles, and the next
+batch follows at once. A pass takes ceil(128 / LANES) batches plus the
+pipeline drain, and lanes past index 127 in the last batch write neither ACC
+nor OUT. In GSM each lane takes its coefficient from its own field of the
+PINV word. The pass has 4 batches of 15 + LANES cycles at either lane count,
+two for each half of the PINV rows (taps 0 to 3 and taps 4 to 7), so at
+LANES = 3 the batches take taps 0 to 2, 3, 4 to 6 and 7.
 
-The GRAM coefficient is registered beside GRAM and copied once into each
-channel next to the lanes, where it is Booth-recoded once for all multipliers
-of that channel.
+One tap-rounding unit per antenna rounds the lanes' results one lane per
+cycle and feeds the threshold. The estimator takes MODE and SHIFT into its
+own registers at start and reads the other settings from the sequencer's slot
+registers, which hold until its done. Its busy is high from the cycle after
+start through the cycle of done, which comes one cycle after its last OUT
+write.
 
 The lanes' multipliers are the only multipliers in the block. The estimator
 uses them in the deconvolution (TD-SCDMA) or pseudo-inverse pass (GSM) and for
 the tap power of the threshold. At every other time the residual unit and the
 Levinson-Durbin unit borrow them through an operand mux at each lane. A
-product returns exactly 3 cycles after its operands. The residual unit uses
-multiplier 2l + a (lane l, antenna a) for antenna a, and the Levinson-Durbin
-unit may use any.
+product returns exactly 3 cycles after its operands. Both units use lane 0
+only (multiplier 0 for antenna 0 and multiplier 1 for antenna 1), one product
+per cycle and antenna.
 
 Residual and Levinson-Durbin units
 ----------------------------------
@@ -128,10 +137,16 @@ Residual and Levinson-Durbin units
 The residual unit reads the taps back from OUT and the samples from CAP
 port B, rebuilds the training part with four accumulators per antenna, forms
 the residual in index order and accumulates lags 0 to 4 with borrowed
-products. The Levinson-Durbin unit then fits antenna 0 and antenna 1 in turn.
-Orders cannot overlap, so each order has at most 30 cycles, and the
-reciprocal (normalization, seed table and one Newton-Raphson step) is
-pipelined inside it.
+products. A rebuild group covers four window samples, which are loaded one per
+cycle, so a group takes 132 cycles. TD-SCDMA taps are read in the order 4g,
+4g - 1, and so on, so that the chip copy only rotates. The sums are exact, so
+the order does not change the result.
+
+The Levinson-Durbin unit then fits antenna 0 and antenna 1 in turn. Orders
+cannot overlap. Each takes 24 cycles (the limit is 30), with the reciprocal
+(normalization, seed table and one Newton-Raphson step) pipelined inside it.
+OUT[128..132] of both antennas are written in the same 5 cycles, with one
+write enable and address.
 
 Processing
 ==========
@@ -155,7 +170,9 @@ beats) against them:
 - L < OFFSET + 128 (TD-SCDMA) or L < OFFSET + 26 (GSM) drops the window and
   counts DROP_SHORT.
 
-The first rule that applies counts.
+DROP_LONG wins when both apply. A window is checked only when a slot could
+start, so a window that waits for START is not dropped before it. After a drop
+the sequencer waits one cycle before it decides on the next window.
 
 A dropped window releases its bank at once. It does not raise STATUS.BUSY and
 does not consume a START. A window that passes the check starts the slot,
@@ -168,22 +185,27 @@ Stages
    ACC0 and ACC1, then wait until OUT is free and deconvolve (ACC and GRAM)
    into the taps, which pass the threshold and are written to OUT[0..127].
    In GSM the lanes wait until OUT is free, then apply the pseudo-inverse
-   (CAP port B and PINV) and write OUT[0..7]. A slot whose estimator had to
-   wait for OUT counts one stall (STALLS), once, when the wait begins.
+   (CAP port B and PINV) and write OUT[0..7]. OUT is checked when the
+   deconvolution or pseudo-inverse pass would begin, and a slot that finds it
+   taken counts one stall (STALLS), once, when the wait begins.
 2. Residual unit. It takes its own copy of mode, TSC, offset, bank and chips
    when it starts, rebuilds the window from the taps in OUT and the samples
    in CAP port B, and forms the lags. When it has read the last sample it
    releases the bank and CAP port B, and the next slot may start.
 3. Levinson-Durbin unit. It writes OUT[128..132] of both antennas. The record
    is then complete in OUT, STATUS.BUSY falls and SLOT_CYCLES is updated.
-4. Output unit. It takes its own copy of the mode and streams the record.
-   When the last word has been accepted, OUT is free, SLOTS_DONE counts the
-   record and IRQ_STATUS.RECORD_DONE is set.
+4. Output unit. It takes its own copy of the mode and streams the record,
+   reading OUT one word ahead, at about one word every two cycles. When the
+   last word has been accepted, OUT is free, SLOTS_DONE counts the record
+   and IRQ_STATUS.RECORD_DONE is set.
 
-A slot takes OUT when its deconvolution or pseudo-inverse pass begins and
-frees it when the last word of its record is accepted. The next slot's
-correlation (additions only) may run while the previous slot's fit borrows
-the multipliers and its record is sent, but its deconvolution cannot.
+A slot writes OUT from the start of its deconvolution or pseudo-inverse pass.
+OUT is taken from its estimator's done until the last word of its record is
+accepted. The next slot's correlation (additions only) may run while the
+previous slot's fit borrows the multipliers and its record is sent, but its
+deconvolution cannot. A GSM slot has no correlation, so GSM slots back to
+back count a stall even with m_axis_tready always 1, because the next slot
+reaches its pseudo-inverse pass before the previous record is out.
 
 Settings travel with each slot. The estimator works from the sequencer's slot
 registers, and the residual and output stages take their own copies when they
@@ -193,57 +215,62 @@ therefore never changes a record that is still being finished.
 Cycle model
 -----------
 
-A lane pass takes ceil(128 / LANES) x (128 + LANES) cycles plus about 80
-cycles of pipeline fill and turnaround. The rebuild takes 128 x 128 / 4 =
-4,096 cycles per antenna pair plus its pipeline, with the lag products under
-it. The fit takes 2 antennas x 4 orders x 30 cycles. All figures below are
-estimates until the workload run measures the slot.
+The figures are counted in simulation of the units. At LANES = 2 a TD-SCDMA
+pass takes 64 batches of 129 cycles and a drain of 7 cycles (correlation) or
+19 cycles (deconvolution). The residual unit and the Levinson-Durbin unit use
+lane 0 only, so their counts do not depend on LANES. The rebuild takes
+32 groups of 132 cycles and 27 cycles of pipeline, each Levinson-Durbin order
+24 cycles and each antenna's fit 111 cycles.
 
 .. list-table:: TD-SCDMA slot, core_clk cycles
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 24 24
 
    * - Step
      - LANES = 2
      - LANES = 3
-     - LANES = 1
    * - Correlation
-     - 8,400
-     - 5,700
-     - 16,600
+     - 8,263
+     - 5,598
    * - Deconvolution
-     - 8,400
-     - 5,700
-     - 16,600
+     - 8,275
+     - 5,611
+   * - Residual unit, start to last sample read
+     - 4,098
+     - 4,098
    * - Rebuild, residual and lags
-     - 4,300
-     - 4,300
-     - 4,300
-   * - Levinson-Durbin, both antennas
-     - 250
-     - 250
-     - 250
+     - 4,252
+     - 4,252
+   * - Levinson-Durbin, both antennas with the writes
+     - 228
+     - 228
+   * - Residual and Levinson-Durbin units, start to done
+     - 4,480
+     - 4,480
    * - Record, 266 words with tready high
-     - 266
-     - 266
-     - 266
-   * - Window complete to last word
-     - 21,600
-     - 16,200
-     - 38,000
-   * - CAP port B held, slot start to last sample
-     - 21,100
-     - 15,700
-     - 37,500
+     - about 532
+     - about 532
+   * - Window complete to last word (sum)
+     - about 21,550
+     - about 16,220
+   * - CAP port B held, slot start to last sample (sum)
+     - about 20,640
+     - about 15,310
 
 A slot must take at most 34,000 cycles from window complete to last result
-word with windows 25,000 cycles apart. At LANES = 2 a new slot can start every
-21,100 cycles, so windows 25,000 cycles apart never queue and each slot takes
-about 21,600 cycles (194 us of a 675 us TD-SCDMA timeslot). LANES = 1 is
-rejected, because one slot alone takes about 38,000 cycles and holds CAP
-port B longer than the window spacing. A GSM slot takes under 1,000 cycles
-(estimate, with about 150 for the pseudo-inverse pass, 100 for the rebuild
-and lags, 250 for the fit and 26 for the record).
+word with windows 25,000 cycles apart. At LANES = 2 a slot alone takes about
+21,550 cycles (194 us of a 675 us TD-SCDMA timeslot), and a new slot can
+start every 20,640 cycles. The workload run of the testbench sends eight
+windows on average 25,000 cycles apart, two of them only 18,000 cycles after
+the one before, so that they arrive during the previous rebuild and wait for
+CAP port B. Its worst slot takes 24,198 cycles from the acceptance of the
+window's last beat to the transfer of the record's last word. A single lane
+would need about 37,800 cycles for one slot, which is why LANES is at least 2.
+
+A GSM slot is short. The pseudo-inverse pass takes 85 cycles (90 at
+LANES = 3). The residual unit reads its last sample 102 cycles after its
+start, finishes the rebuild and lags after 148 and is done after 376. The
+record of 26 words takes about 52 cycles.
 
 Data formats
 ============
@@ -397,7 +424,9 @@ training symbols only.
 Threshold
 ---------
 
-The tap power is formed on a lane multiplier and compared unsigned::
+The tap power is formed on a lane multiplier as the imaginary part of
+h_raw(i) times (hQ_raw(i), hI_raw(i)), so no operand is negated. It is
+compared unsigned in 32 bits::
 
    p(i) = hI_raw(i)^2 + hQ_raw(i)^2                    (0 <= p(i) <= 2^31)
    h(i) = 0 if p(i) < T, else h_raw(i)
@@ -465,8 +494,11 @@ is 0. Otherwise::
    power word = {z[7:0], 8'h00, E[15:0]}
 
 The complex products in S and a'(i) are exact before the shift. X1 is the
-reciprocal 2^29 / En to a relative error below 2.5 x 10^-4, and F stays
-within [16133, 16636], so every product is a 16 x 16 product.
+reciprocal 2^29 / En to a relative error of at most 2^-12 + 2^-14 (the largest
+error found is 2.49 x 10^-4). X1 peaks at 32,760, so its clamp never acts,
+and F stays within [16133, 16636], so every product is a 16 x 16 product.
+k of order 1 cannot saturate, because the magnitude of R(l) never exceeds
+R(0).
 
 The seed table holds SEED[t] = min(32767, floor(2^29 / (2^14 + 512t + 256) +
 1/2)):
@@ -579,6 +611,12 @@ data and mask) to 0 when it does not use the memory, and the top ORs the
 requests of all users of a port. An assertion in the top checks that at most
 one user enables a port in a cycle.
 
+The sequencer serves AXI4-Lite accesses to GRAM and PINV and decides in the
+core_clk domain whether the slot lock refuses them. A slot that starts in the
+same cycle as an access wins, and the access gets SLVERR. Read data goes into
+gated capture flops next to the macro and then into a result register, from
+which the register bank answers.
+
 Memory maps
 -----------
 
@@ -630,12 +668,17 @@ Capture side (dfe_clk)
   reports that it is not ready (core_ready, synchronized), and outside a
   window while no bank is free. Otherwise it is 1, and inside a window beats
   past 256 are accepted, discarded and make the window too long.
-- At s_axis_tlast the capture side writes len[b] (9 bits, saturating at 257)
+- CAP port A is written straight from the port. The dfe_clk edge that takes
+  the beat with s_axis_tlast also writes len[b] (9 bits, saturating at 257)
   and seq[b] (2 bits, one more than the previous window's, 0 after reset),
-  then raises req[b]. The next window prefers the other bank, and the first
-  window after a reset prefers bank 0.
+  and raises req[b].
+- A new window takes the bank opposite the last completed window if that bank
+  is free, and the other bank otherwise. After a dfe reset the first window
+  takes bank 0 if it is free.
 - Bank b is free when req[b], the synchronized ack[b] and the synchronized
-  busy[b] are all low and the bank is not being written.
+  busy[b] are all low and the bank is not being written. The synchronizer of
+  ack and busy resets to all ones, so after a dfe reset every bank counts as
+  owned until the core's real levels arrive.
 - req[b] falls when the synchronized ack[b] is seen high.
 - capture_active (a window is being written) is passed to the core.
 
@@ -643,15 +686,21 @@ Core side (core_clk)
 --------------------
 
 - req[b] passes a two-flop synchronizer. When the synchronized req[b] is high
-  and the core does not hold bank b, the core copies len[b] and seq[b] (held
-  data, qualified by the request) in the first cycle, raises busy[b] and
-  records the arrival order.
+  and the core does not hold bank b, the core copies len[b] (held data,
+  qualified by the request) in the first cycle, raises busy[b] and records
+  the arrival order.
 - At a slot start or a drop on bank b the core raises ack[b]. It lowers
   ack[b] when the synchronized req[b] is low.
 - busy[b] falls when the residual unit releases the bank (at once for a
   dropped window) and ack[b] is low.
-- After a core reset both pending windows are found at once. The older is the
-  one whose seq is one less (mod 4) than the other's.
+- When both banks are found in the same cycle, as after a core reset, the
+  order is decided from the live seq values. The older window is the one
+  whose seq is one less (mod 4) than the other's.
+- A window cut by a dfe reset is seen from capture_active alone. At a normal
+  window end capture_active falls on the same dfe_clk edge on which a req
+  rises. The core counts DROP_CUT when the synchronized capture_active falls
+  and no synchronized req rises within one core_clk cycle either side. The
+  core has no synchronizer of dfe_rst_n.
 
 req[b] stays high for at least one dfe_clk cycle (48.8 ns), and len[b] and
 seq[b] are stable while it is high. The core's synchronizer and copy take at
@@ -691,7 +740,10 @@ Clocks and crossings
      - west
 
 Setup is timed at slow_1p08V_125C, and hold at slow_1p08V_125C and
-fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets.
+fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets. The
+constraints take the core_clk period from CORE_PERIOD, which is 8.6806 ns for
+synthesis and placement and 8.9799 ns at sign-off, and axil_clk follows at
+twice the period.
 
 core_clk and axil_clk
 ---------------------
@@ -701,7 +753,8 @@ paths between the two are timed as synchronous without exceptions. Such a
 path has one core_clk period. The two clock pins may be skewed by up to
 150 ps in either direction, and the constraints add 150 ps to the setup and
 hold uncertainty of every path between the two clocks (the capturing clock's
-setup uncertainty plus 150 ps, and 200 ps for hold).
+setup uncertainty plus 150 ps, and 200 ps for hold). Shift mode uses the same
+allowance.
 
 - Settings from the register bank to the core are levels that hold for whole
   axil_clk cycles.
@@ -720,8 +773,8 @@ dfe_clk
 dfe_clk is asynchronous to both other clocks. The capture memories carry the
 samples, and each bank changes hands through req and ack over two-flop
 synchronizers (che_sync). len and seq cross as held data beside req. busy,
-core_ready and capture_active cross as levels, and dfe_rst_n reaches the core
-through a reset synchronizer. Every path between dfe_clk and the other two
+core_ready and capture_active cross as levels. The core learns of a dfe reset
+only from capture_active. Every path between dfe_clk and the other two
 clocks ends at a synchronizer's first stage or at a held-data register. Such
 paths, and the paths from the reset pins, are bounded to 8.0 ns without clock
 latency and have no hold check. The bound is under one core_clk period, so
@@ -736,27 +789,29 @@ it. The axil_clk tree serves the register bank at the south and is balanced
 against core_clk at the registers that cross between them. dfe_clk serves the
 capture logic at the west.
 
-Every clock gate is sg13g2_slgcp_1 with its SCE pin on scan_en. Each unit's
-pipeline has one behind che_clock_gate, and the gates that synthesis infers
-for register enables are mapped to the same cell. The constraints contain no
-multicycle or false path inside a clock.
+Every clock gate is sg13g2_slgcp_1 with its SCE pin on scan_en. The RTL
+instantiates 6 through che_clock_gate, and synthesis infers 690 for register
+enables, mapped to the same cell. The constraints contain no multicycle or
+false path inside a clock.
 
 Resets
 ======
 
 core_rst_n, axil_rst_n and dfe_rst_n are active low, asserted asynchronously
 and released through a two-flop reset synchronizer (che_reset_sync) in their
-own domain. test_mode = 1 bypasses the synchronizers. A register whose output
-crosses into another domain is reset synchronously by the synchronized reset,
-on its own clock edge, so that a reset of one domain changes it only on an
-edge that timing covers. Synchronizers that carry a level from another domain
-are not reset, so they show the true level as soon as a reset of their own
-domain ends.
+own domain. test_mode = 1 bypasses the synchronizers, so each reset pin then
+acts at once, on assertion and on release. A register whose output crosses
+into another domain is reset synchronously by the synchronized reset, on its
+own clock edge, so that a reset of one domain changes it only on an edge that
+timing covers. Synchronizers are reset with their own domain and show the
+other domain's level 2 cycles after release.
 
 A reset of one domain alone never doubles a window or a record and never
-repeats or invents a command. Only a core reset loses work, the slot in
-progress. The readiness of each port during each reset
-is given in Channel estimator interface, section Resets.
+repeats or invents a command. A dfe reset loses only a window being written,
+which counts DROP_CUT. A core reset loses at most the slot in progress and a
+window whose request a dfe reset has cleared, and counts neither. The
+readiness of each port during each reset is given in Channel estimator
+interface, section Resets.
 
 dfe_rst_n alone
 ---------------
@@ -764,15 +819,14 @@ dfe_rst_n alone
 - The capture side leaves any window and clears req, len and seq of both
   banks. After release it discards beats until one carries s_axis_tuser, so
   the rest of a cut packet is never taken as a window.
-- A window being written is cut. The core sees the reset through its own
-  synchronizer of dfe_rst_n, and if capture_active was high it counts
-  DROP_CUT. The cut bank was never requested and is free again.
+- A window being written is cut. capture_active falls with no req, and the
+  core counts DROP_CUT. The cut bank was never requested and is free again.
 - A complete window that waits for the core is kept. The core copied its
   length and order and raised busy when it saw the request, and the slot is
   started from that copy.
 - After release the capture side treats a bank as owned until the core's busy
-  and ack for it are both low, so a bank that the core still reads is never
-  written.
+  and ack for it are both seen low, so a bank that the core still reads is
+  never written.
 
 core_rst_n alone
 ----------------
@@ -781,12 +835,12 @@ core_rst_n alone
   m_axis_tlast, and no word of it is sent after release. If the reset comes
   before the capture side has seen the slot's acknowledge, the window is
   still requested and is processed again from the start. Otherwise it is
-  lost.
+  lost, and no counter counts it.
 - busy, ack and the pending-slot state clear. A pending START is cancelled.
 - After release the windows still requested are found again and taken oldest
   first by seq. A waiting window whose request an earlier dfe reset has
   cleared is not requested any more, and a core reset before its slot starts
-  loses it.
+  loses it without a count.
 - The register bank, the counters and every memory keep their contents.
 
 axil_rst_n alone
@@ -809,12 +863,12 @@ cycles to see it and one more for the register behind it.
 
 - core_rst_n. The capture side must see ack and busy fall and lower any
   request that it has answered, 4 dfe_clk cycles (195.3 ns), so that every
-  request the core finds after release is settled. The register bank sees
-  core_ready fall within 4 axil_clk cycles (71.8 ns).
+  request the core finds after release is settled. The AXI4-Lite slave sees
+  core_ready fall within 2 axil_clk cycles (35.9 ns).
 - dfe_rst_n. The capture side's own registers reset on its edge, and its
   pipeline and its synchronizers of ack and busy settle within the same
-  4 dfe_clk cycles. The core sees the reset within 3 core_clk cycles
-  (26.9 ns).
+  4 dfe_clk cycles. capture_active falls on the first dfe_clk edge of the
+  reset, so the core needs nothing more to see a cut.
 - axil_rst_n. The START request falls on an axil_clk edge and the core sees
   it low within 3 core_clk cycles, 45 ns in all.
 
@@ -824,20 +878,87 @@ three resets. It holds for both revisions, because dfe_clk is the same.
 Scan
 ====
 
-Every flop is a scan flop. Placement stitches them into 8 chains, balanced
-within 5%, after the first global placement. A chain that passes from one
-clock tree to another gets a lockup latch there. With about 5,500 flops
-(estimate) a chain is about 690 long, and a load takes about 28 us at 25 MHz.
+Every flop is a scan flop. Synthesis maps plain flops, and the floorplan step
+swaps each for its scan twin. After the first global placement the 7,201
+flops are stitched into 8 chains of 900 or 901. The flops are grouped by
+clock port, smallest tree first (dfe_clk, axil_clk, core_clk), so the chains
+change clock tree twice, with a lockup latch at each change. A synchronizer's
+second stage follows its first stage, and no chain ends on a first stage. A
+load takes 901 shift cycles, 36 us at 25 MHz.
 
-In shift mode scan_en and test_mode are 1 and the tester drives all three
-clock ports at 40 ns. test_mode bypasses the reset synchronizers, so the
-reset pins must be held high, and scan_en enables every clock gate through
-its SCE pin. In functional mode both are 0. In the RTL scan_in is unused and
-scan_out is tied to 0. The layout connects them to the chains.
+In shift mode scan_en and test_mode are 1, and the tester drives all three
+clock ports at 40 ns with one phase, so the shift constraints time the three
+clocks together. test_mode bypasses the reset synchronizers, so the reset
+pins must be held high. Their paths are bounded to 8.0 ns with no hold check,
+as in functional mode. scan_en enables every clock gate through its SCE pin.
+
+In functional mode scan_en and test_mode are 0, and the constraints hold them
+there by case analysis. scan_in and scan_out are bounded to 8.0 ns with no
+hold check. In the RTL scan_in is unused and scan_out is tied to 0. The
+layout connects them to the chains.
 
 The memories are not scanned and their BIST ports are tied off. Their read
 registers are scanned, so the logic behind them is tested. Memory contents
 are undefined after a scan load.
+
+Size
+====
+
+The trial synthesis run (runs/trial_synthesis.rst) maps the RTL at
+LANES = 2 against 8.6806 ns to 51,601 cells, 7,201 of them registers, with
+696 clock gates. The standard cells cover 0.786 mm² and the macros
+0.715 mm². The first placement run (runs/placement.rst) adds port, repair and
+tie cells, which brings the block to 57,525 placed cells before the clock tree
+and hold repair.
+
+.. list-table:: Cells after synthesis, LANES = 2
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Cells
+   * - Estimator, lane 0
+     - 12,727
+   * - Estimator, lane 1
+     - 11,642
+   * - Estimator, control, rounding and broadcast
+     - 6,075
+   * - Residual unit
+     - 8,867
+   * - Levinson-Durbin unit
+     - 3,111
+   * - Register bank
+     - 5,754
+   * - Sequencer
+     - 1,895
+   * - Top level glue
+     - 453
+   * - Output unit
+     - 239
+   * - AXI4-Lite slave
+     - 200
+   * - Capture
+     - 166
+   * - Memory wrappers and reset synchronizers (by difference)
+     - 472
+   * - Total
+     - 51,601
+
+The block is larger than the requirement's estimate of about 32,000 placed
+cells, and the plan's 29,700 cells after synthesis (33,000 placed) is
+corrected to 51,601 after synthesis and 57,525 placed. Three
+parts account for the difference:
+
+- Each 16 x 16 multiplier takes about 950 cells, because the PDK has no
+  full-adder cell. A lane holds eight, so the two lanes hold about 15,200
+  cells of multipliers.
+- The residual unit holds the lag and rebuild registers of both antennas.
+- The register bank holds the 1,024 code bits of the four midamble codes.
+
+A third lane would add about 12,700 cells. A synthesis of the estimator alone
+gave 41,985 cells at LANES = 3 against 29,314 at LANES = 2, so the block would
+have about 64,000 cells. That lies further from 32,000 than LANES = 2, and
+both lane counts meet the slot limit, so the block is built with LANES = 2.
 
 Floorplan
 =========
@@ -848,7 +969,10 @@ Outline
 Start utilization is the standard-cell area of the synthesized netlist with
 scan flops, over the core area left after the macros and their keep-outs.
 The keep-out is 20 um around each macro, none along a core edge, and
-overlapping keep-outs count once.
+overlapping keep-outs count once. The floorplan step derives the core from
+the netlist. The core area is the cell area over 0.56 plus the area of the
+macros and keep-outs, at 1.6:1, with the width on the 0.48 um site grid and
+the height on the 3.78 um row grid.
 
 .. list-table::
    :header-rows: 1
@@ -856,35 +980,40 @@ overlapping keep-outs count once.
 
    * - Figure
      - Value
-   * - Macro area (LEF sizes, exact)
-     - 0.715 mm²
-   * - Keep-outs for the arrangement below (estimate)
-     - 0.138 mm²
-   * - Standard cells after synthesis, 29,700 cells (estimate)
-     - 0.70 mm²
-   * - Core for 56% (0.715 + 0.138 + 0.70 / 0.56)
-     - 2.10 mm²
-   * - Core at 1.6:1
-     - 1,833 by 1,146 um (303 rows)
-   * - Start utilization on that core
-     - 56.1%
-   * - Macros and cells over the whole core (sign-off utilisation_pct)
-     - 67%
+   * - Standard cells with scan flops, LANES = 2
+     - 892,249 um²
+   * - Macro area (LEF sizes)
+     - 714,877 um²
+   * - Keep-outs for the arrangement below, outside the macros
+     - 139,446 um²
+   * - Core for 56% at 1.6:1 (892,249 / 0.56 + 854,323)
+     - 2,447,625 um², 1,978.9 by 1,236.8 um
+   * - Core on the site and row grids
+     - 1,979.04 by 1,236.06 um (327 rows), ratio 1.601
+   * - Core area left by macros and keep-outs
+     - 1,591,889 um²
+   * - Start utilization
+     - 56.05%
+   * - Die, with a core margin of 4.80 um in x and 7.56 um in y
+     - 1,988.64 by 1,251.18 um (2.49 mm²)
+   * - Cells and macros over the core after placement (sign-off
+       utilisation_pct)
+     - 1,648,158 um², 67%
 
-The core fills the die, because the block has no power ring and its pins sit
-on the die edge. The sign-off figure counts the macros, so the project's own
-script measures the start utilization. The trial synthesis replaces the
-estimates, and the outline is fixed at RTL freeze.
-
-A third lane adds about 9,700 cells (about 0.23 mm² at the same mean cell
-area), which would need a core of about 2.5 mm².
+The sign-off figure counts the macros, so the floorplan check
+(scripts/check_floorplan.py) measures the start utilization. The first
+placement run (runs/placement.rst) ends global placement on this outline with
+an overflow of 0.099. The block has no
+power ring, and its pins sit on the die edge. The outline is fixed at RTL
+freeze.
 
 Macro placement
 ---------------
 
 Antenna 0 works in the north half and antenna 1 in the south half. The
-macros sit in a north row, a centre island and a south row, and every macro
-faces its pins (along one long edge) into the channel that uses it.
+macros sit in a north row, a centre island and a south row. Every SRAM of the
+PDK has its signal pins on its bottom edge (Metal2), so R0 faces them south
+and MX faces them north, into the channel that uses the macro.
 
 .. list-table::
    :header-rows: 1
@@ -912,7 +1041,7 @@ faces its pins (along one long edge) into the channel that uses it.
      - MX, pins facing north
    * - ACC1
      - 596.48 x 118.78
-     - island, lower, back to back with ACC0
+     - island, lower
      - R0, pins facing south
    * - CAP1
      - 685.49 x 219.77
@@ -927,16 +1056,27 @@ faces its pins (along one long edge) into the channel that uses it.
      - east edge, below OUT0
      - MX, pins facing north
 
-The north row is 1,518.77 um of macros, which leaves 314 um for the gaps
-between them. The south row is 1,469.97 um, and the 363 um between CAP1 and
-PINV holds the 130 south pins (2.8 um apart).
+The places follow these rules:
+
+- The first macro of each row is flush with the west core edge and the last
+  with the east core edge, and the gaps between them are equal.
+- ACC0 and ACC1 sit back to back, 2 um apart. The island is centred between
+  the west core edge and OUT1, and centred vertically.
+- OUT1 is flush with the east core edge, and its top lines up with the
+  island's top.
+- The keep-outs are cut rows and placement blockages. The PDK has no well-tap
+  or end-cap cell.
+
+The north row is 1,518.77 um of macros, which leaves two gaps of 230.1 um.
+The south row is 1,469.97 um, and the 509 um gap between CAP1 and PINV holds
+the 130 south pins, which need 310 um at a 2.4 um pitch.
 
 The antenna 0 lanes fill the channel between the north row and the island,
-and the antenna 1 lanes the channel below it. With the island centred
-vertically, the height left for the two channels is 1,146 - 2 x 219.77 -
-237.56 - 4 x 20 = 388.9 um, so each is 194.4 um (51 rows) where it is
-narrowest, between CAP0 or CAP1 and the island. The north channel is 28.4 um
-taller under GRAM.
+and the antenna 1 lanes the channel below it. The island is 239.56 um tall,
+so the height left for the two channels is 1,236.06 - 2 x 219.77 - 239.56 -
+4 x 20 = 476.96 um, and each is 238.5 um (63 rows) where it is narrowest,
+between CAP0 or CAP1 and the island. The north channel is 28.4 um taller
+under GRAM.
 
 GRAM broadcasts into the north channel and reaches the south channel around
 the island, and PINV the reverse. Capture logic and its synchronizers sit at
@@ -945,18 +1085,20 @@ Levinson-Durbin unit and the result pins sit between OUT0 and OUT1 at the
 east. The register bank and the sequencer sit above the south pin gap.
 
 The south row sets the narrowest outline that this arrangement allows.
-CAP1, PINV, their two keep-outs toward the gap and 130 pins at about 1 um
-give about 1,640 um, or 1,640 by 1,025 um at 1.6:1, which holds 0.46 mm² of
-standard cells at 56%. The standard-cell area can therefore fall by about a
-third before the arrangement must change.
+CAP1, PINV, the 310 um of pins and 10 um of clearance at each end of them
+give about 1,800 um, so the core could narrow by about 180 um before the
+arrangement must change.
 
 Power grid
 ----------
 
-Metal1 rails run on every row. Metal5 stripes cross the core and the macros
-and connect the macros' Metal4 supply pins, with VDDARRAY! joined to VDD.
-TopMetal1 straps cross the core and are the block's supply pins. TopMetal2 is
-left to the top level, and signals route on Metal1 to Metal5.
+Metal1 rails run on every row and join the TopMetal1 straps (4.0 um wide,
+every 59.04 um) directly. The straps cross the core from north to south and
+are the block's supply pins. Metal5 would run parallel to the rails, so
+Metal5 stripes (2.8 um wide, every 16.8 um) are laid only over the SRAMs,
+where they connect the macros' Metal4 supply pins to the straps, with
+VDDARRAY! joined to VDD. TopMetal2 is left to the top level, and signals
+route on Metal2 to Metal5.
 
 Static IR drop must stay within 3% of the supply on each rail (36 mV at
 1.20 V on VDD and on VSS), with the activity of the workload run and the
@@ -1052,7 +1194,9 @@ it.
 Access times are the PDK's Liberty figures for a light load, and the margins
 are estimates until the routed design is extracted. The macro inputs need up
 to 0.91 ns of hold at the slow corner, about 1.0 ns with the derate and the
-hold uncertainty, which is met with delay cells at the macro pins.
+hold uncertainty, which is met with delay cells at the macro pins. Before the
+clock tree the first placement run sees -0.69 ns of hold at the data inputs
+of ACC1, which is left to the repair after the tree.
 
 Ports
 -----

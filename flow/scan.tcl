@@ -312,7 +312,17 @@ proc scan_stitch {} {
         odb::dbNet_destroy $old_net
       }
     }
-    $scan_out connect [scan_output_net $previous Q]
+
+    # scan_out reads low outside shift, as the RTL ties it, so that no unreset flop shows at the port
+    lassign $::scan_out_gate gate_name gate_data gate_enable gate_output
+    set gate [odb::dbInst_create $block [$db findMaster $gate_name] "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm $gate_data] connect [scan_output_net $previous Q]
+    [$gate findITerm $gate_enable] connect $scan_en
+    [$gate findITerm $gate_output] connect $gated_net
+    $scan_out connect $gated_net
+    $gate setLocation {*}[$previous getLocation]
+    $gate setPlacementStatus PLACED
   }
 
   set wire 0

@@ -117,6 +117,7 @@ set scan_twins {
 }
 set lockup_latch sg13g2_dllrq_1
 set tie_high_cell {sg13g2_tiehi L_HI}
+set scan_out_gate {sg13g2_and2_1 A B X}
 set sync_flops {*sync.sync_stage* *reset*.reset_stage*}
 
 # place
@@ -127,19 +128,20 @@ set signoff_core_clock_period 8.9799
 # clock tree
 set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap master $sram_masters {view_file lib ${master}_fast_1p32V_m55C.lib}]]
-set typical_libs [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  [lmap master $sram_masters {view_file lib ${master}_typ_1p20V_25C.lib}]]
+set shift_sdc_file constraints/che_shift.sdc
+set scenes {slow fast shift_slow shift_fast}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set balanced_clocks {core_clk axil_clk}
+set balanced_clocks {core_clk axil_clk dfe_clk}
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.04
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.15
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell {sg13g2_antennanp A}
 set antenna_margin 10
+set constant_net_reach 200
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules_file $platform_dir/rcx_patterns.rules

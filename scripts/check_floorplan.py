@@ -479,6 +479,8 @@ def check_scan(design, lef, settings, twins, before_stitching, report):
             return "D", "Q"
         if name == CLOCK_GATE:
             return "CLK", "GCLK"
+        if inst.startswith("scan_out_gate_"):
+            return "A", "X"
         return None
 
     ports = {net: name for name, net in port_net.items()}

@@ -24,7 +24,23 @@ env CORE_PERIOD=$(SYNTH_PERIOD) $(LAYOUT) -exit -no_init -no_splash -threads $(T
   || { tail -30 $(2); exit 1; }
 endef
 
+# $(call view_session,SCRIPT,LOG,VARIABLES): a session on the routed block that writes hand-off
+# views; CORE_PERIOD is passed only when the caller sets it, so core_clk is at 8.9799 ns otherwise
+define view_session
+mkdir -p $(dir $(2)) $(BUILD)/views
+env $(3) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+  || { tail -30 $(2); exit 1; }
+endef
+
 # $(call prove,NETLIST,STAGES,WORK_DIR): the netlist against the RTL
 define prove
 bash tools/eqcheck.sh $(1) $(2) $(3) $(RTL)
+endef
+
+# $(call simulate,LOG,TOP,SOURCES,PLUSARGS_FILE): a four-state run from X with the kit's
+# models untimed; it passes on exit 0 with a closing line of no failures
+define simulate
+( mkdir -p $(dir $(1)) && $(SIMULATOR) sim -nospecify -D FUNCTIONAL --top $(2) --seed $(SEED) --threads $(THREADS) \
+  $(3) $(if $(4),-f $(4)) +seed=$(SEED) > $(1) 2>&1; status=$$?; cat $(1); \
+  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(1) )
 endef

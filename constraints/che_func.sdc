@@ -85,12 +85,10 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -max [share_of 0.40 $core_period] $test_inputs
 set_input_delay {*}$core_side -min 0 $test_inputs
 
-# scan_en = 0 holds every scan mux on its data input, so the chains carry nothing here
-# and their ports are bounded rather than timed, with no hold check
+# scan_en = 0 holds every scan mux on its data input, so scan_in carries nothing here and
+# is bounded rather than timed, with no hold check; scan_out is held low by scan_en
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in]
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out]
 set_false_path -hold -from [get_ports scan_in]
-set_false_path -hold -to [get_ports scan_out]
 
 # the resets are asserted asynchronously and released through a synchronizer in each
 # domain, so their paths are bounded rather than timed, with no hold check

@@ -114,8 +114,8 @@ did not bring the block down to the requirement's estimate of about
        keep-outs the placer saw 62%, with 40 um 71%.
      - serious
      - Start utilization counts the core area left after the macros and
-       their 20 um keep-outs, which gives a core of 1,979.04 by 1,236.06 um
-       at 56.05%.
+       their 20 um keep-outs, which gives a core of 1,980.00 by 1,236.06 um
+       at 56.09%.
      - scripts/check_floorplan.py (start utilization, aspect ratio,
        keep-outs)
    * - R11

@@ -108,7 +108,7 @@ in the span below and keeps at least 10 um from the macros that bound it.
        to [0]
 
 The west edge carries 70 pins, the east edge 36 and the south edge 130. No
-pin is on the north edge. The die is 1,988.64 by 1,251.18 um.
+pin is on the north edge. The die is 1,989.60 by 1,251.18 um.
 
 Power
 =====
@@ -150,11 +150,14 @@ The Makefile builds each view from a clean checkout, for each revision.
      - abstract with outline, pins and blockages, the same for both
        revisions
    * - Liberty
-     - timing model of the block at slow_1p08V_125C and at
-       fast_1p32V_m40C
+     - timing model of the block at slow_1p08V_125C, typ_1p20V_25C and
+       fast_1p32V_m40C, each written with only its own corner loaded and
+       without OCV derates, so that the top's derates apply once
    * - Netlist
      - routed Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout for each of the three
+       corners (nominal rules, capacitance times 1.12 at the slow corner
+       and 0.88 at the fast corner, as sign-off extracts)
    * - SDC
-     - the block's constraints for functional and shift mode
+     - the block's functional constraints

@@ -981,21 +981,21 @@ the height on the 3.78 um row grid.
    * - Figure
      - Value
    * - Standard cells with scan flops, LANES = 2
-     - 892,249 um²
+     - 893,510 um²
    * - Macro area (LEF sizes)
      - 714,877 um²
    * - Keep-outs for the arrangement below, outside the macros
      - 139,446 um²
-   * - Core for 56% at 1.6:1 (892,249 / 0.56 + 854,323)
-     - 2,447,625 um², 1,978.9 by 1,236.8 um
+   * - Core for 56% at 1.6:1 (893,510 / 0.56 + 854,323)
+     - 2,449,877 um², 1,979.8 by 1,237.4 um
    * - Core on the site and row grids
-     - 1,979.04 by 1,236.06 um (327 rows), ratio 1.601
+     - 1,980.00 by 1,236.06 um (327 rows), ratio 1.602
    * - Core area left by macros and keep-outs
-     - 1,591,889 um²
-   * - Start utilization
-     - 56.05%
+     - 1,593,075 um²
+   * - Start utilization (893,510 um² of cells with scan flops)
+     - 56.09%
    * - Die, with a core margin of 4.80 um in x and 7.56 um in y
-     - 1,988.64 by 1,251.18 um (2.49 mm²)
+     - 1,989.60 by 1,251.18 um (2.49 mm²)
    * - Cells and macros over the core after placement (sign-off
        utilisation_pct)
      - 1,648,158 um², 67%

@@ -31,6 +31,28 @@ fault, to see it fail. The faults were made in copies outside the repository.
    * - equivalence of the placed netlist (``make equivalence``)
      - one nand2 of the placed netlist changed into a nor2
      - not equivalent, make stopped
+   * - scan shift simulation (``make scan-sim``)
+     - placed netlist with chain 3 cut at flop 450 (its SCD tied to 0)
+     - ``chain 3: broken, stops after 450 flops``, 8 passed, 2 failed, exit 1
+   * - scan shift simulation
+     - SCE of flop 300 of chain 5 tied low
+     - ``chain 5: 900 flops, broken in simulation (252 bad cycles from cycle
+       900), failed``, 9 passed, 1 failed
+   * - scan shift simulation
+     - two flops of chains 2 and 5 with their scan inputs swapped
+     - ``chain 2: broken, ends on scan_out[5] after 700 flops``, 8 passed,
+       2 failed
+   * - four-state simulation (``make xprop-sim``)
+     - RTL copy with the reset of ``m_axis_tlast`` removed
+     - ``m_axis_tlast: unknown in 10776 of 10776 samples``, 10 passed,
+       1 failed
+   * - four-state simulation
+     - the placed netlist before scan_out was gated by scan_en (a real
+       fault, since fixed)
+     - ``scan_out: unknown in 10776 of 10776 samples``, 10 passed, 1 failed
+   * - memory clock check in ``flow/cts.tcl``
+     - a reversed comparison of memory clock against read register arrival
+     - the stage stopped with an error and wrote no database
    * - top-level testbench
      - 11 RTL faults in copies of ``rtl/`` (W1C priority, START_IGNORED,
        fixed shift, window opening without tuser, DROP counter wrapping,

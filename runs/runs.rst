@@ -42,3 +42,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0.099
      - not routed
      - 933,281 (57,525 cells)
+   * - `Routed base <route.rst>`_, first whole sign-off
+     - GDS, sign-off
+     - +1.123 at 8.9799 (sign-off), +0.88 at 8.6806 (flow)
+     - 0
+     - +0.061 (fast)
+     - 19 edges over reduced capacity, none over tracks
+     - 0
+     - 989,460 (63,429 cells)

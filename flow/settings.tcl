@@ -36,7 +36,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 # floorplan
 set start_utilization 0.56
 set aspect_ratio 1.6
-set core_size {}
+# outline fixed at RTL freeze, from 56% start utilization at 1.6:1
+set core_size {1980.00 1236.06}
 set core_margin {4.80 7.56}
 set site CoreSite
 set site_width 0.48

@@ -9,27 +9,34 @@ prediction error power to the joint detector. It is one flat block on IHP
 SG13G2 with eight PDK SRAMs, running core_clk at 111.36 MHz, with a second
 revision at 115.2 MHz to be made by timing ECO rounds on the routed database.
 
-![Placed block](runs/placement.png)
+![Routed block](runs/route.png)
 
-The block is not signed off. The RTL, testbench, constraints and the flow up
-to placement exist; clock tree, routing and the whole sign-off run are the next
-work.
+The RTL is frozen at f1aa664 and the base revision at 111.36 MHz is routed to
+GDS. Its whole sign-off run passed every check but `record`, which needs a run
+with `--record` ([routed base](runs/route.rst)); the block is not signed off
+until a run gives SIGNOFF PASS. The 115.2 MHz revision by ECO rounds has not
+started.
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit |
+Figures from the whole sign-off run made at commit a16fdaf
+(layout of the frozen RTL f1aa664), unless the row names another run.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,198 | bench run workload (`bench_slot_cycles`), f1aa664 |
-| core_clk setup at slow_1p08V_125C, 5% OCV | 8.9799 ns, WNS >= 0 | +1.17 ns placed, ideal clocks | [placement](runs/placement.rst), f1aa664 |
-| Repair target before the clock tree | 8.6806 ns | +0.88 ns placed, ideal clocks | [placement](runs/placement.rst), f1aa664 |
-| Hold at slow and fast corners | WNS >= 0 | -0.689 ns at the SRAM inputs before the tree | [placement](runs/placement.rst), f1aa664 |
-| Start utilization, 1.6:1 | 56% | 56.09%, 1.601 | [placement](runs/placement.rst), f1aa664 |
-| Placed cells | about 32,000 (estimate) | 57,525 placed, 51,601 after synthesis | [trial synthesis](runs/trial_synthesis.rst), f1aa664 |
-| Scan | 8 chains within 5% | 8 chains of 900 to 901 flops | [placement](runs/placement.rst), f1aa664 |
-| Port budgets and constraints | locked limits | early sign-off passes | [placement](runs/placement.rst), f1aa664 |
-| Static IR drop per rail | 3% | not measured | |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | grid as specified, not routed | |
-| DRC and LVS | clean | not run | |
+| Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,198 | bench run workload (`bench_slot_cycles`) |
+| core_clk setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.9799 ns, slack >= 0 | +1.123 ns | [routed base](runs/route.rst) |
+| Repair target before the clock tree | 8.6806 ns | +0.88 ns after routing (flow's extraction) | [routed base](runs/route.rst) |
+| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.061 ns | [routed base](runs/route.rst) |
+| Modes | func and shift | both timed at every corner, slack 39 of 39 items | [routed base](runs/route.rst) |
+| Start utilization, 1.6:1 | 56% | 56.09%, 1.602 | [RTL freeze](runs/rtl_freeze.rst) |
+| Die | fixed at RTL freeze | 1,989.60 x 1,251.18 um | [RTL freeze](runs/rtl_freeze.rst) |
+| Cells | about 32,000 (estimate) | 51,496 after synthesis, 63,429 placed with tree, hold and antenna cells | [trial synthesis](runs/trial_synthesis.rst) |
+| Scan | 8 chains within 5% | 8 chains of 900 to 901 flops, flushed in simulation | [routed base](runs/route.rst) |
+| Static IR drop per rail | 3% | ir check passes | [routed base](runs/route.rst) |
+| Power at the workload | | 29.7 mW | [routed base](runs/route.rst) |
+| Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1 | [routed base](runs/route.rst) |
+| DRC and LVS | clean | clean | [routed base](runs/route.rst) |
 | 115.2 MHz by ECO rounds | sign-off at 8.6806 ns | not started | |
 
 The block is larger than the requirement's estimate of about 32,000 cells.
@@ -38,15 +45,15 @@ The trial synthesis explains why and how the lane count was chosen.
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full-size RTL at
-`LANES = 2`, the testbench (every run passes, coverage 99.5% of lines and
-98.8% of branches, mutants at their bars), the constraints for both modes, the
-floorplan, power grid, scan stitching and placement, and the checks that CI
-runs on them.
+`LANES = 2` (frozen), the testbench (every run passes, coverage 99.5% of
+lines, mutants 27 of 30 and 18 of 20), the constraints for both modes, the
+floorplan, power grid, scan, placement, clock trees, routing, GDS, the
+hand-off views, and the project's own scan shift, four-state, floorplan and
+equivalence checks.
 
-Open: clock trees, routing, GDS, the whole sign-off run in both modes, the
-project's own scan shift and four-state simulations, the hand-off views, and
-the ECO revision. `signoff/pending` will list each miss once the whole run
-exists.
+Open: the `record` check of sign-off, and the ECO revision at 115.2 MHz with
+its own sign-off configuration. `signoff/pending` lists nothing, because the
+only miss is the record itself.
 
 ## Running
 
@@ -59,7 +66,12 @@ the model's own tests, synthesis through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed DEF, and
 `scripts/check_floorplan.py`. `.ci/run` installs what it needs and calls it.
 
-Stages: `make synth`, `make floorplan`, `make place`. Results go to `build/che/`.
+Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make gds`, and `make views` for the hand-off views (GDS, LEF, Liberty and SPEF at
+three corners, netlist, SDC). `make signoff` rebuilds everything from the RTL and
+runs the sign-off command whole and the project's own checks on the routed netlist.
+Results go to `build/che/`; each stage is redone only when the content of its inputs
+changes.
 
 ## Tools
 

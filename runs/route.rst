@@ -79,7 +79,16 @@ The second whole run, on the layout that ``make signoff`` rebuilt:
 Every other check passed (lock, design, size, bench, placement, grid,
 antenna, coverage, parasitics, equiv, electrical, corners, macros,
 constrained, exceptions, sdc, gatesim, power, mutants, goals). The record
-check needs a run with ``--record``, whose result follows in the run table.
+check needs a run with ``--record``.
+
+The run with ``--record`` on the same layout wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   placed_cells 63423  utilisation_pct 69.6  ir_drop_pct 0.027  clock_skew_ns 0.218
+   clock_latency_ns 1.928  clock_slew_ps 65.7  port_skew_ns 0.085  power_mw 29.73
 The project's own checks on the routed netlist passed: scan shift 10 passed,
 four-state 11 passed on the RTL and 11 on the netlist, floorplan check 40
 passed, and the equivalence proof of ``final.v``.
@@ -117,5 +126,6 @@ Not checked
 * The 19 global-route edges that end one track over the reduced capacity at
   the corners of the ACC island were cleared by the router; the gap between
   ACC0 and ACC1 that causes them was left as it is.
-* Static IR drop is fed over every TopMetal1 pin shape of the block, the
-  block-level assumption; the top's own grid adds to it.
+* Static IR drop (0.027%) is fed over every TopMetal1 pin shape of the
+  block, as ideal supplies. That shows the block's own share only, and
+  little of it; the top's grid and bumps add to it.

@@ -50,3 +50,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 19 edges over reduced capacity, none over tracks
      - 0
      - 989,460 (63,429 cells)
+   * - `Routed base <route.rst>`_, sign-off with --record
+     - SIGNOFF PASS
+     - +1.123 at 8.9799
+     - 0
+     - +0.061 (fast)
+     - as above
+     - 0
+     - 989,458 (63,423 cells)

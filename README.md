@@ -11,11 +11,11 @@ revision at 115.2 MHz to be made by timing ECO rounds on the routed database.
 
 ![Routed block](runs/route.png)
 
-The RTL is frozen at f1aa664 and the base revision at 111.36 MHz is routed to
-GDS. Its whole sign-off run passed every check but `record`, which needs a run
-with `--record` ([routed base](runs/route.rst)); the block is not signed off
-until a run gives SIGNOFF PASS. The 115.2 MHz revision by ECO rounds has not
-started.
+The RTL is frozen at f1aa664. The base revision at 111.36 MHz is routed to GDS
+and signed off: the whole sign-off run with `--record` on the layout of commit
+a16fdaf gave SIGNOFF PASS (29 checks passed, none pending), and the project's
+own checks passed ([routed base](runs/route.rst)). The 115.2 MHz revision by ECO
+rounds has not started, so the hand-off is not complete.
 
 ## Targets
 
@@ -31,9 +31,10 @@ Figures from the whole sign-off run made at commit a16fdaf
 | Modes | func and shift | both timed at every corner, slack 39 of 39 items | [routed base](runs/route.rst) |
 | Start utilization, 1.6:1 | 56% | 56.09%, 1.602 | [RTL freeze](runs/rtl_freeze.rst) |
 | Die | fixed at RTL freeze | 1,989.60 x 1,251.18 um | [RTL freeze](runs/rtl_freeze.rst) |
-| Cells | about 32,000 (estimate) | 51,496 after synthesis, 63,429 placed with tree, hold and antenna cells | [trial synthesis](runs/trial_synthesis.rst) |
+| Cells | about 32,000 (estimate) | 51,496 after synthesis, 63,423 placed with tree, hold and antenna cells | [trial synthesis](runs/trial_synthesis.rst) |
+| Clock skew, latency, slew at typical | 150 ps slew | skew 0.218 ns, latency 1.928 ns, slew 66 ps, port skew 0.085 ns | [routed base](runs/route.rst) |
 | Scan | 8 chains within 5% | 8 chains of 900 to 901 flops, flushed in simulation | [routed base](runs/route.rst) |
-| Static IR drop per rail | 3% | ir check passes | [routed base](runs/route.rst) |
+| Static IR drop per rail | 3% | 0.027% (0.32 mV), fed over every TopMetal1 pin of the block | [routed base](runs/route.rst) |
 | Power at the workload | | 29.7 mW | [routed base](runs/route.rst) |
 | Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1 | [routed base](runs/route.rst) |
 | DRC and LVS | clean | clean | [routed base](runs/route.rst) |
@@ -51,9 +52,8 @@ floorplan, power grid, scan, placement, clock trees, routing, GDS, the
 hand-off views, and the project's own scan shift, four-state, floorplan and
 equivalence checks.
 
-Open: the `record` check of sign-off, and the ECO revision at 115.2 MHz with
-its own sign-off configuration. `signoff/pending` lists nothing, because the
-only miss is the record itself.
+Open: the ECO revision at 115.2 MHz with its own sign-off configuration and
+round records. `signoff/pending` is not needed, because the base has no miss.
 
 ## Running
 

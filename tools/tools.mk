@@ -20,7 +20,7 @@ endef
 # $(call layout,SCRIPT,LOG): one stage of the layout, with the period of the repair before the tree
 define layout
 mkdir -p $(dir $(2))
-env CORE_PERIOD=$(SYNTH_PERIOD) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+env BUILD_DIR=$(BUILD) CORE_PERIOD=$(SYNTH_PERIOD) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
 endef
 
@@ -28,7 +28,7 @@ endef
 # views; CORE_PERIOD is passed only when the caller sets it, so core_clk is at 8.9799 ns otherwise
 define view_session
 mkdir -p $(dir $(2)) $(BUILD)/views
-env $(3) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+env BUILD_DIR=$(BUILD) $(3) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
 endef
 

@@ -1,6 +1,9 @@
 # design
 set design che
 set build_dir build/che
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set netlist_file $build_dir/synth/che.v
 set sdc_file constraints/che_func.sdc
 

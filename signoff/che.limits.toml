@@ -73,3 +73,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 34000
+
+# outline fixed at RTL freeze: 56% start utilization at 1.6:1 gives a die of
+# 1,989.60 x 1,251.18 um
+[[goal]]
+figure = "die_area_um2"
+min = 2489300
+max = 2489400

@@ -4,10 +4,13 @@ design = "design.json"
 # axil_clk is core_clk divided by two outside the block, rising with every second core_clk edge
 related_clocks = [["axil_clk", "core_clk"]]
 
+[vars]
+build = "build/che"
+
 [files]
-synth = "build/che/synth/che.v"
-def = "build/che/final.def"
-gds = "build/che/final.gds"
+synth = "$build/synth/che.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

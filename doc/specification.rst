@@ -127,9 +127,13 @@ The lanes' multipliers are the only multipliers in the block. The estimator
 uses them in the deconvolution (TD-SCDMA) or pseudo-inverse pass (GSM) and for
 the tap power of the threshold. At every other time the residual unit and the
 Levinson-Durbin unit borrow them through an operand mux at each lane. A
-product returns exactly 3 cycles after its operands. Both units use lane 0
-only (multiplier 0 for antenna 0 and multiplier 1 for antenna 1), one product
-per cycle and antenna.
+product returns exactly 3 cycles after its operands. The multipliers are
+numbered lane x 2 + a for antenna a. The residual unit uses lane 0 only
+(multiplier a for antenna a), one product per cycle and antenna. The
+Levinson-Durbin unit uses lanes 0 and 1 (multipliers a and 2 + a for
+antenna a), so that the products of each antenna stay in its own channel of
+the floorplan. che_fit therefore needs LANES >= 2 and stops elaboration with
+an error below that.
 
 Residual and Levinson-Durbin units
 ----------------------------------
@@ -142,11 +146,26 @@ cycle, so a group takes 132 cycles. TD-SCDMA taps are read in the order 4g,
 4g - 1, and so on, so that the chip copy only rotates. The sums are exact, so
 the order does not change the result.
 
-The Levinson-Durbin unit then fits antenna 0 and antenna 1 in turn. Orders
-cannot overlap. Each takes 24 cycles (the limit is 30), with the reciprocal
-(normalization, seed table and one Newton-Raphson step) pipelined inside it.
-OUT[128..132] of both antennas are written in the same 5 cycles, with one
-write enable and address.
+The Levinson-Durbin unit then fits both antennas side by side. One sequence
+of states, steps and orders drives two datapaths, and each datapath has its
+own recursion registers, reciprocal and two multipliers: lane 0 for the serial
+chain of the reciprocal, k, K2 and E, and lane 1 for the sum S and the
+coefficient updates. Orders cannot overlap. Each takes 24 cycles (the limit
+is 30), with the reciprocal (normalization, seed table and one Newton-Raphson
+step) pipelined inside it. The unit normalizes the lags of both antennas in
+10 cycles, runs the four orders in 96 cycles and stores the five result words
+of each antenna into its lag ring in 5 cycles. OUT[128..132] of both antennas
+are then written in the same 5 cycles, with one write enable and address.
+An antenna whose R(0) is 0 stores zero words while the other antenna is
+fitted, and when both are 0 the orders are skipped.
+
+Because orders cannot overlap, an order-4 fit must take at most 120 cycles
+from the last lag. The lags of both antennas are complete when the residual
+unit asserts done, and the fit writes its last word, OUT[132] of both
+antennas, 116 cycles later. The Levinson-Durbin unit's done follows one cycle
+after that write. An assertion in che_fit counts the cycles from the residual
+unit's done to the write of OUT[132] and fails the testbench run if the count
+passes 120, so every testbench run checks the limit.
 
 Processing
 ==========
@@ -218,9 +237,9 @@ Cycle model
 The figures are counted in simulation of the units. At LANES = 2 a TD-SCDMA
 pass takes 64 batches of 129 cycles and a drain of 7 cycles (correlation) or
 19 cycles (deconvolution). The residual unit and the Levinson-Durbin unit use
-lane 0 only, so their counts do not depend on LANES. The rebuild takes
+lanes 0 and 1 only, so their counts do not depend on LANES. The rebuild takes
 32 groups of 132 cycles and 27 cycles of pipeline, each Levinson-Durbin order
-24 cycles and each antenna's fit 111 cycles.
+24 cycles, and the fit of both antennas 111 cycles before the writes.
 
 .. list-table:: TD-SCDMA slot, core_clk cycles
    :header-rows: 1
@@ -242,34 +261,35 @@ lane 0 only, so their counts do not depend on LANES. The rebuild takes
      - 4,252
      - 4,252
    * - Levinson-Durbin, both antennas with the writes
-     - 228
-     - 228
+     - 117
+     - 117
    * - Residual and Levinson-Durbin units, start to done
-     - 4,480
-     - 4,480
+     - 4,369
+     - 4,369
    * - Record, 266 words with tready high
      - about 532
      - about 532
    * - Window complete to last word (sum)
-     - about 21,550
-     - about 16,220
+     - about 21,440
+     - about 16,110
    * - CAP port B held, slot start to last sample (sum)
      - about 20,640
      - about 15,310
 
 A slot must take at most 34,000 cycles from window complete to last result
 word with windows 25,000 cycles apart. At LANES = 2 a slot alone takes about
-21,550 cycles (194 us of a 675 us TD-SCDMA timeslot), and a new slot can
+21,440 cycles (193 us of a 675 us TD-SCDMA timeslot), and a new slot can
 start every 20,640 cycles. The workload run of the testbench sends eight
 windows on average 25,000 cycles apart, two of them only 18,000 cycles after
 the one before, so that they arrive during the previous rebuild and wait for
-CAP port B. Its worst slot takes 24,198 cycles from the acceptance of the
+CAP port B. Its worst slot takes 24,087 cycles from the acceptance of the
 window's last beat to the transfer of the record's last word. A single lane
-would need about 37,800 cycles for one slot, which is why LANES is at least 2.
+would need about 37,800 cycles for one slot and could not fit both antennas
+side by side, which is why LANES is at least 2.
 
 A GSM slot is short. The pseudo-inverse pass takes 85 cycles (90 at
 LANES = 3). The residual unit reads its last sample 102 cycles after its
-start, finishes the rebuild and lags after 148 and is done after 376. The
+start, finishes the rebuild and lags after 148 and is done after 265. The
 record of 26 words takes about 52 cycles.
 
 Data formats

@@ -33,7 +33,7 @@ module che_fit #(
   output logic [LANES*2-1:0][15:0] mul_a_q,
   output logic [LANES*2-1:0][15:0] mul_b_i,
   output logic [LANES*2-1:0][15:0] mul_b_q,
-  // only the first lane's products are used
+  // only the products of lanes 0 and 1 are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES*2-1:0][32:0] mul_re,
   input  logic [LANES*2-1:0][32:0] mul_im
@@ -56,29 +56,35 @@ module che_fit #(
   assign mul_borrow = busy;
   assign done       = levinson_done;
 
-  // products come from the lane registers, three cycles after the operands
-  logic [1:0][32:0] product_re;
-  logic [1:0][32:0] product_im;
+  // the fit takes both multipliers of each antenna in lanes 0 and 1
+  if (LANES < 2) begin : g_lanes
+    $error("che_fit needs LANES >= 2, not %0d", LANES);
+  end
 
-  assign product_re = mul_re[1:0];
-  assign product_im = mul_im[1:0];
+  // products come from the lane registers, three cycles after the operands,
+  // at index lane * 2 + antenna
+  logic [3:0][32:0] product_re;
+  logic [3:0][32:0] product_im;
+
+  assign product_re = mul_re[3:0];
+  assign product_im = mul_im[3:0];
 
   // units
   logic [1:0][15:0] residual_a_i;
   logic [1:0][15:0] residual_a_q;
   logic [1:0][15:0] residual_b_i;
   logic [1:0][15:0] residual_b_q;
-  logic [1:0][15:0] levinson_a_i;
-  logic [1:0][15:0] levinson_a_q;
-  logic [1:0][15:0] levinson_b_i;
-  logic [1:0][15:0] levinson_b_q;
+  logic [3:0][15:0] levinson_a_i;
+  logic [3:0][15:0] levinson_a_q;
+  logic [3:0][15:0] levinson_b_i;
+  logic [3:0][15:0] levinson_b_q;
   logic             residual_out_en;
   logic [7:0]       residual_out_addr;
   logic             levinson_out_en;
   logic [7:0]       levinson_out_addr;
-  logic [1:0]       lag_rotate;
-  logic [1:0]       lag_store;
-  logic [31:0]      lag_word;
+  logic             lag_rotate;
+  logic             lag_store;
+  logic [1:0][31:0] lag_word;
   logic [1:0][39:0] lag_head_i;
   logic [1:0][39:0] lag_head_q;
 
@@ -106,8 +112,8 @@ module che_fit #(
     .mul_a_q      (residual_a_q),
     .mul_b_i      (residual_b_i),
     .mul_b_q      (residual_b_q),
-    .product_re   (product_re),
-    .product_im   (product_im),
+    .product_re   (product_re[1:0]),
+    .product_im   (product_im[1:0]),
     .lag_rotate   (lag_rotate),
     .lag_store    (lag_store),
     .lag_word     (lag_word),
@@ -148,10 +154,37 @@ module che_fit #(
     mul_a_q      = '0;
     mul_b_i      = '0;
     mul_b_q      = '0;
-    mul_a_i[1:0] = residual_a_i | levinson_a_i;
-    mul_a_q[1:0] = residual_a_q | levinson_a_q;
-    mul_b_i[1:0] = residual_b_i | levinson_b_i;
-    mul_b_q[1:0] = residual_b_q | levinson_b_q;
+    mul_a_i[3:0] = {32'd0, residual_a_i} | levinson_a_i;
+    mul_a_q[3:0] = {32'd0, residual_a_q} | levinson_a_q;
+    mul_b_i[3:0] = {32'd0, residual_b_i} | levinson_b_i;
+    mul_b_q[3:0] = {32'd0, residual_b_q} | levinson_b_q;
   end
+
+  // fit deadline
+  // The lags of both antennas are complete at residual_done, and OUT[128..132] of both are
+  // written with one enable and address, so one count covers both. Only the assertion reads
+  // the count, so synthesis removes it. The count reaches the limit only while the write
+  // is still due, and the write must come in that cycle at the latest.
+  localparam int FIT_LIMIT = 120;
+
+  logic       fit_last_write;
+  logic [7:0] fit_cycles;
+
+  assign fit_last_write = levinson_out_en && out_we && (levinson_out_addr == 8'd132);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_cycles <= '0;
+    end else if (residual_done) begin
+      fit_cycles <= 8'd1;
+    end else if (fit_last_write) begin
+      fit_cycles <= '0;
+    end else if (fit_cycles != 8'd0) begin
+      fit_cycles <= fit_cycles + 8'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (fit_cycles == 8'(FIT_LIMIT)) |-> fit_last_write)
+    else $error("OUT[132] of antennas 0 and 1 not written within %0d cycles of the last lag", FIT_LIMIT);
 
 endmodule

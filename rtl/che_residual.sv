@@ -29,9 +29,9 @@ module che_residual (
   input  logic [1:0][32:0] product_re,
   input  logic [1:0][32:0] product_im,
 
-  input  logic [1:0]       lag_rotate,
-  input  logic [1:0]       lag_store,
-  input  logic [31:0]      lag_word,
+  input  logic             lag_rotate,
+  input  logic             lag_store,
+  input  logic [1:0][31:0] lag_word,
   output logic [1:0][39:0] lag_head_i,
   output logic [1:0][39:0] lag_head_q
 );
@@ -220,7 +220,7 @@ module che_residual (
 
   che_clock_gate u_gate (
     .clk       (clk),
-    .enable    (start || active || (|lag_rotate) || (|lag_store)),
+    .enable    (start || active || lag_rotate || lag_store),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clk)
   );
@@ -375,17 +375,17 @@ module che_residual (
 
   always_ff @(posedge pipeline_clk) begin
     for (int a = 0; a < 2; a++) begin
-      if (issue_valid[3] || lag_rotate[a] || lag_store[a]) begin
+      if (issue_valid[3] || lag_rotate || lag_store) begin
         logic        feedback;
         logic [39:0] term_i;
         logic [39:0] term_q;
 
-        feedback = (issue_valid[3] && !issue_first[3]) || lag_rotate[a];
+        feedback = (issue_valid[3] && !issue_first[3]) || lag_rotate;
         if (issue_valid[3]) begin
           term_i = {{7{product_im[a][32]}}, product_im[a]};
           term_q = {{7{product_re[a][32]}}, product_re[a]};
-        end else if (lag_store[a]) begin
-          term_i = {8'd0, lag_word};
+        end else if (lag_store) begin
+          term_i = {8'd0, lag_word[a]};
           term_q = '0;
         end else begin
           term_i = '0;

@@ -1,8 +1,5 @@
-include = "signoff/che.limits.toml"
+include = ["signoff/che.limits.toml", "signoff/che_common.toml", "signoff/che_supply.toml"]
 design = "design.json"
-
-# axil_clk is core_clk divided by two outside the block, rising with every second core_clk edge
-related_clocks = [["axil_clk", "core_clk"]]
 
 [vars]
 build = "build/che"
@@ -19,75 +16,3 @@ sdc = ["constraints/che_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/che_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement; scan_out is tied low in the RTL"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the register port answers OKAY or SLVERR only, whose low bit is 0"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "every register and memory word is 32 bits wide, so the two low byte-address bits are ignored"
-
-# clock-domain crossings between dfe_clk and core_clk, and the three reset synchronizers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.capture_active", "u_capture.window_req", "u_sequencer.bank_ack", "u_sequencer.bank_busy", "u_sequencer.core_ready"]
-reason = "levels of the bank hand-off, the window in progress and the core's readiness, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture.window_len", "u_capture.window_seq"]
-reason = "length and sequence number are held while the bank's request is high, and read only after the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["dfe_rst_n"]
-to = ["u_dfe_reset.reset_stage"]
-reason = "asynchronous assertion, release through two flops of dfe_clk"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n"]
-to = ["u_core_reset.reset_stage"]
-reason = "asynchronous assertion, release through two flops of core_clk"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["axil_rst_n"]
-to = ["u_axil_reset.reset_stage"]
-reason = "asynchronous assertion, release through two flops of axil_clk"
-
-[[retimed]]
-registers = ["u_estimator.keep", "u_estimator.out_din0", "u_estimator.out_din1"]
-reason = "the rtl check finds other next states for these registers from its free start states, while the flow's equivalence proof of the netlist against the RTL (make equivalence) passes; what they feed rests on the random runs"

@@ -11,7 +11,7 @@ export MACROS
 define synthesize
 rm -rf $(1)
 mkdir -p $(1)
-env CORE_PERIOD=$(SYNTH_PERIOD) $(SYNTHESIS) tools/synth.tcl $(1) constraints/che_func.sdc $(RTL) > $(1)/synth.log 2>&1 \
+env CORE_MHZ=$(SYNTH_MHZ) $(SYNTHESIS) tools/synth.tcl $(1) constraints/che_func.sdc $(RTL) > $(1)/synth.log 2>&1 \
   || { grep -E '^(ERROR|Warning)' $(1)/synth.log | tail -20; exit 1; }
 grep -E 'FLOW-040|SEQ-011' $(1)/synth.log
 python3 tools/scan_enable_gates.py $(1)/mapped.v $(1)/che.v
@@ -20,12 +20,12 @@ endef
 # $(call layout,SCRIPT,LOG): one stage of the layout, with the period of the repair before the tree
 define layout
 mkdir -p $(dir $(2))
-env BUILD_DIR=$(BUILD) CORE_PERIOD=$(SYNTH_PERIOD) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+env BUILD_DIR=$(BUILD) CORE_MHZ=$(SYNTH_MHZ) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
 endef
 
 # $(call view_session,SCRIPT,LOG,VARIABLES): a session on the routed block that writes hand-off
-# views; CORE_PERIOD is passed only when the caller sets it, so core_clk is at 8.9799 ns otherwise
+# views; CORE_MHZ is passed only when the caller sets it, so core_clk is at 111.36 MHz otherwise
 define view_session
 mkdir -p $(dir $(2)) $(BUILD)/views
 env BUILD_DIR=$(BUILD) $(3) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
@@ -43,4 +43,10 @@ define simulate
 ( mkdir -p $(dir $(1)) && $(SIMULATOR) sim -nospecify -D FUNCTIONAL --top $(2) --seed $(SEED) --threads $(THREADS) \
   $(3) $(if $(4),-f $(4)) +seed=$(SEED) > $(1) 2>&1; status=$$?; cat $(1); \
   test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(1) )
+endef
+
+# $(call prove_netlists,FROZEN_NETLIST,NETLIST,WORK_DIR): the netlist against the frozen one, with
+# scan held off and registers paired by name
+define prove_netlists
+bash tools/eqcheck_netlists.sh $(1) $(2) $(3)
 endef

@@ -1,10 +1,16 @@
-# synthesis and repair up to the clock tree set CORE_PERIOD to 8.6806 ns, so that the
-# 115.2 MHz revision needs only timing ECOs. Sign-off leaves it unset.
-set core_period 8.9799
-if {[info exists ::env(CORE_PERIOD)]} {
-  set core_period $::env(CORE_PERIOD)
+# the core clock is given by its frequency, 111.36 MHz for the base and 115.2 MHz for the
+# second revision, from which both synchronous periods follow. Synthesis and repair up to
+# the clock tree set CORE_MHZ to 115.2, so that the second revision needs only timing ECOs.
+set core_mhz 111.36
+if {[info exists ::env(CORE_MHZ)]} {
+  set core_mhz $::env(CORE_MHZ)
 }
-set axil_period [expr {2 * $core_period}]
+
+# axil_clk is rounded to 0.1 ps and core_clk is exactly half of it, because the timer
+# finds no common edge for periods whose ratio is not exactly 2 and then times the paths
+# between them against edges far apart (at 115.2 MHz: 8.68055 and 17.3611 ns)
+set axil_period [expr {round(2e7 / $core_mhz) / 1e4}]
+set core_period [expr {$axil_period / 2}]
 set dfe_period 48.8281
 
 proc share_of {share period} {

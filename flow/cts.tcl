@@ -10,7 +10,7 @@ foreach lib $fast_libs {
 }
 
 set_mode func
-set ::env(CORE_PERIOD) $core_clock_period
+set ::env(CORE_MHZ) $core_clock_mhz
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -178,6 +178,26 @@ foreach pin [get_pins -of_objects $macros -filter "is_clock == 1"] {
   set macro_at [clock_arrival $pin $clock slow]
   puts [format "cts: %s at %.3f ns, its %d read registers at %.3f ns" \
     [get_full_name $pin] $macro_at [llength $readers] $readers_at]
+  if {$macro_at <= $readers_at} {
+    continue
+  }
+
+  # read data comes late in the period, so a memory clocked after its read registers
+  # takes that time from the read path: the read registers on each leaf net get a
+  # buffer of their own, which clocks them after the memory
+  set leaves [dict create]
+  foreach reader $readers {
+    dict lappend leaves [get_full_name [get_nets -of_objects $reader]] $reader
+  }
+  set macro_name [string map {. _ / _} [get_full_name [get_cells -of_objects $pin]]]
+  dict for {leaf pins} $leaves {
+    insert_buffer -buffer_cell $read_skew_buffer -load_pins $pins \
+      -buffer_name ${macro_name}_read_skew -net_name ${macro_name}_read_skew
+  }
+  estimate_parasitics -placement
+  set readers_at [mean_arrival $readers $clock slow]
+  puts [format "cts: %s read registers on %d leaf nets delayed to %.3f ns" \
+    [get_full_name $pin] [dict size $leaves] $readers_at]
   if {$macro_at > $readers_at} {
     error "cts: [get_full_name $pin] is clocked after its read registers"
   }

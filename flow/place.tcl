@@ -7,7 +7,7 @@ foreach lib $slow_libs {
 }
 
 # repair aims at the faster clock of the second revision
-set ::env(CORE_PERIOD) $core_clock_period
+set ::env(CORE_MHZ) $core_clock_mhz
 read_sdc $sdc_file
 set period [get_property [get_clocks core_clk] period]
 if {abs($period - $core_clock_period) > 1e-4} {
@@ -36,6 +36,41 @@ buffer_ports
 repair_design
 repair_timing -setup
 
+# rebuffer chains
+# timing-driven placement keeps its own rebuffers, often several in series where the path
+# has slack to spare. Those are taken out and the limits and timing repaired again, which
+# leaves fewer buffers. remove_buffers without names strips every buffer, clock nets too,
+# so the stage stops if the query finds none.
+set chain_slack_margin 1.0
+set chain_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set in_series 0
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      set in_series 1
+    }
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      set in_series 1
+    }
+  }
+  set slack [get_property [get_pins [$inst getName]/X] slack_max]
+  if {$in_series && $slack > $chain_slack_margin && $slack < 1e10} {
+    lappend chain_buffers [$inst getName]
+  }
+}
+if {[llength $chain_buffers] == 0 || [llength [get_cells $chain_buffers]] != [llength $chain_buffers]} {
+  error "place: no rebuffer in series with more than $chain_slack_margin ns of slack"
+}
+puts "place: [llength $chain_buffers] rebuffers in series with more than $chain_slack_margin ns removed"
+remove_buffers {*}$chain_buffers
+repair_design
+repair_timing -setup
+
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -48,10 +83,10 @@ write_verilog $build_dir/placed.v
 # report at both clocks, in functional mode
 estimate_parasitics -placement
 report_design_area
-foreach target [list $core_clock_period $signoff_core_clock_period] {
-  set ::env(CORE_PERIOD) $target
+foreach target [list $core_clock_mhz $signoff_core_clock_mhz] {
+  set ::env(CORE_MHZ) $target
   read_sdc $sdc_file
-  puts "place: core_clk $target ns"
+  puts "place: core_clk $target MHz"
   report_worst_slack -max
   report_tns
 }

@@ -10,7 +10,7 @@ foreach lib $fast_libs {
 }
 
 set_mode func
-set ::env(CORE_PERIOD) $core_clock_period
+set ::env(CORE_MHZ) $core_clock_mhz
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -39,8 +39,8 @@ proc report_scenes {stage} {
 lassign $antenna_cell diode_name diode_pin
 set diode_master [$db findMaster $diode_name]
 set diodes 0
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create $::block $::diode_master "sram_diode_$::diodes"]
+proc add_diode {prefix net x y} {
+  set inst [odb::dbInst_create $::block $::diode_master "${prefix}_$::diodes"]
   [$inst findITerm $::diode_pin] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -64,19 +64,52 @@ foreach inst [$block getInsts] {
       }
       if {!$tied} {
         set box [$iterm getBBox]
-        add_diode $net [$box xCenter] [$box yCenter]
+        add_diode sram_diode $net [$box xCenter] [$box yCenter]
       }
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
+          add_diode sram_diode $net $x $y
         }
       }
     }
   }
 }
 puts "route: $diodes diodes at the SRAMs"
+
+# diodes at the input ports, whose long wires at the top the block's abstract hides just
+# as well: one beside the gate nearest each input pin, clocks and resets included
+set sram_diodes $diodes
+set unprotected {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set first {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    if {$first eq "" || $distance < [lindex $first 0]} {
+      set first [list $distance [$box xCenter] [$box yCenter]]
+    }
+  }
+  if {$first eq ""} {
+    lappend unprotected [$bterm getName]
+    continue
+  }
+  lassign $first distance x y
+  add_diode port_diode $net $x $y
+}
+puts "route: [expr {$diodes - $sram_diodes}] diodes at the input ports"
+if {[llength $unprotected] > 0} {
+  puts "route: no gate behind the input ports $unprotected, so no diode there"
+}
 
 # the timer gives the nets behind tie cells neither wire nor edge, and so leaves their
 # buffers and inverters at any size, while sign-off still holds their loads to the slew
@@ -172,10 +205,10 @@ write_spef $build_dir/final.spef
 foreach scene $scenes {
   read_spef -corner $scene $build_dir/final.spef
 }
-foreach target [list $core_clock_period $signoff_core_clock_period] {
-  set ::env(CORE_PERIOD) $target
+foreach target [list $core_clock_mhz $signoff_core_clock_mhz] {
+  set ::env(CORE_MHZ) $target
   source $sdc_file
-  puts "route: core_clk $target ns"
+  puts "route: core_clk $target MHz"
   report_scenes route
   report_tns
   report_tns -min

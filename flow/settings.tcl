@@ -126,8 +126,9 @@ set sync_flops {*sync.sync_stage* *reset*.reset_stage*}
 
 # place
 set place_density 0.62
-set core_clock_period 8.6806
-set signoff_core_clock_period 8.9799
+set core_clock_mhz 115.2
+set signoff_core_clock_mhz 111.36
+set core_clock_period [expr {round(2e7 / $core_clock_mhz) / 2e4}]
 
 # clock tree
 set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -139,6 +140,7 @@ set cts_cluster_diameter 60
 set balanced_clocks {core_clk axil_clk dfe_clk}
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.04
+set read_skew_buffer sg13g2_buf_1
 set setup_margin 0.0
 set hold_margin 0.15
 

@@ -47,16 +47,41 @@ ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W"
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.pending = pending
 
     def item(self, ok, name, detail):
+        key = "floorplan-" + name.replace(" ", "-")
+        if key in self.pending:
+            # a listed miss is still printed; a row under which nothing fails must go
+            if ok:
+                print(f"FAIL {name}: {detail}; passes, so the row {key} in signoff/pending must be removed")
+                self.failed += 1
+            else:
+                print(f"PENDING {name}: {detail} ({key}: {self.pending[key]})")
+                self.listed += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+
+def read_pending(path):
+    rows = {}
+    if not path.exists():
+        return rows
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if ":" not in key:
+            rows[key] = reason.strip()
+    return rows
 
 
 def unescape(name):
@@ -270,7 +295,7 @@ def main():
     dbu = design["dbu"]
     row_height = float(settings["row_height"][0]) * dbu
     design["rows"] = [(x1, y1, x2, y1 + row_height) for x1, y1, x2, _ in design["rows"]]
-    report = Report()
+    report = Report(read_pending(Path("signoff/pending")))
 
     # settings
     twins = dict(zip(settings["scan_twins"][0::2], settings["scan_twins"][1::2]))
@@ -603,7 +628,7 @@ def check_scan(design, lef, settings, twins, before_stitching, report):
 
 
 def finish(report):
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed, {report.listed} listed in signoff/pending")
     return 1 if report.failed else 0
 
 

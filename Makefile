@@ -2,7 +2,7 @@ LANES ?= 2
 THREADS ?= 4
 
 # synthesis and timing repair up to the clock tree work against the 115.2 MHz revision
-SYNTH_PERIOD := 8.6806
+SYNTH_MHZ := 115.2
 
 BUILD := build/che
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -20,8 +20,9 @@ EQUIV_NETLIST ?= $(BUILD)/placed.v
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds views equivalence early check-floorplan scan-sim xprop-sim signoff-ci \
-  signoff-run signoff model-test ci clean FORCE
+.PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths \
+  scan-sim xprop-sim signoff-ci \
+  signoff-run signoff-eco-run signoff model-test ci clean FORCE
 .DELETE_ON_ERROR:
 
 # stage inputs by content: a digest file changes only when the content of its inputs does, so a
@@ -127,6 +128,47 @@ FLOORPLAN_DEF ?= $(BUILD)/placed.def
 check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF)
 
+PIN_ORDER_DEF ?= $(BUILD)/final.def
+
+pin-order: $(BUILD)/pin_order.rst $(BUILD)/pin_order.csv
+
+$(BUILD)/pin_order.rst $(BUILD)/pin_order.csv &: $(PIN_ORDER_DEF) scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(PIN_ORDER_DEF) --rst $(BUILD)/pin_order.rst --csv $(BUILD)/pin_order.csv
+
+# both revisions keep the committed pin order
+check-pin-order: $(PIN_ORDER_DEF)
+	python3 scripts/pin_order.py --def $(PIN_ORDER_DEF) --check doc/pin_order.csv
+
+# current density of every grid segment and via, from the sign-off run's IR analysis
+SIGNOFF_OUT ?= build/signoff/che
+
+current-density: $(BUILD)/final.def
+	python3 scripts/check_current_density.py --run $(SIGNOFF_OUT) --def $(BUILD)/final.def \
+	  --feeds signoff/che_supply.toml --feed-cuts 10
+
+# feed points of the top's TopMetal2 straps on the block's TopMetal1 straps
+supply-feed: $(BUILD)/final.def
+	python3 scripts/supply_feed.py --def $(BUILD)/final.def > $(BUILD)/che_supply.toml
+	diff $(BUILD)/che_supply.toml signoff/che_supply.toml
+
+# worst paths of the routed block by class, one timing session a case on sign-off's
+# parasitics; a case is mode-corner-core_clk in MHz
+PATHS_DIR ?= $(BUILD)/paths
+PATH_COUNT ?= 10
+PATH_CASES := func-slow_1p08V_125C-111.36 func-fast_1p32V_m40C-111.36 func-slow_1p08V_125C-115.2 \
+  shift-slow_1p08V_125C-111.36 shift-fast_1p32V_m40C-111.36
+
+paths: $(foreach case,$(PATH_CASES),$(PATHS_DIR)/$(case)/setup.rst)
+
+$(PATHS_DIR)/%/setup.rst: $(BUILD)/final.def $(BUILD)/final.v $(SIGNOFF_OUT)/report.json flow/report_paths.tcl \
+  flow/settings.tcl constraints/che_func.sdc constraints/che_shift.sdc scripts/path_classes.py
+	mkdir -p $(@D)
+	set -- $(subst -, ,$*); env BUILD_DIR=$(BUILD) PATHS_MODE=$$1 PATHS_CORNER=$$2 CORE_MHZ=$$3 \
+	  PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$2.spef PATHS_DIR=$(@D) PATHS_COUNT=$(PATH_COUNT) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/report_paths.tcl > $(@D)/session.log 2>&1 \
+	  || { tail -20 $(@D)/session.log; exit 1; }
+	python3 scripts/path_classes.py --netlist $(BUILD)/final.v --count $(PATH_COUNT) $(@D)/setup.tsv $(@D)/hold.tsv
+
 # own simulations from X, on the kit's cell and SRAM models
 SIM_NETLIST ?= $(BUILD)/placed.v
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -156,7 +198,7 @@ signoff-ci:
 model-test:
 	python3 -m pytest -q model
 
-CI_STEPS := signoff-ci model-test place equivalence early check-floorplan
+CI_STEPS := signoff-ci model-test place equivalence early check-floorplan "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def"
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -170,12 +212,19 @@ ci:
 	test $$failed -eq 0
 
 # sign-off of the whole block, from the RTL to the views, then the own checks on the routed netlist
+# SIGNOFF_FLAGS takes --record or --release
 signoff-run:
-	signoff run signoff/che.toml -j 8
+	signoff run signoff/che.toml -j 8 $(SIGNOFF_FLAGS)
 
 FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$(BUILD)/final.v" \
-  "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
-SIGNOFF_STEPS := gds views signoff-run $(FINAL_CHECKS)
+  "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
+  "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
+# the 115.2 MHz revision from the routed base, with its own sign-off
+signoff-eco-run:
+	signoff run signoff/che_eco.toml -j 8 $(SIGNOFF_FLAGS)
+
+ECO_CHECKS := eco-check "check-pin-order PIN_ORDER_DEF=build/che_eco/final.def"
+SIGNOFF_STEPS := gds views signoff-run current-density $(FINAL_CHECKS) eco eco-views signoff-eco-run $(ECO_CHECKS)
 
 signoff:
 	@passed=0; failed=0; \
@@ -189,3 +238,101 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# timing ECO rounds of the 115.2 MHz revision, on the routed base
+# Round N starts from the final layout of the round before it, the first round from the base,
+# and applies the edits committed in eco/round_N.tcl.
+ECO := build/che_eco
+ECO_ROUNDS := 0
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+ECO_DIGESTS := $(ECO)/digests
+ECO_INPUTS := flow/eco.tcl flow/settings.tcl constraints/che_func.sdc constraints/che_shift.sdc
+ECO_CORE_MHZ := 115.2
+eco_starts := $(BUILD) $(addprefix $(ECO)/round_,$(ECO_ROUNDS))
+
+# $(call eco_round,ROUND,START_DIR)
+define eco_round
+$(ECO_DIGESTS)/round_$(1): FORCE
+	@mkdir -p $(ECO_DIGESTS)
+	@{ sha256sum eco/round_$(1).tcl $(ECO_INPUTS); echo "core_clk $(ECO_CORE_MHZ) MHz"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(addprefix $(ECO)/round_$(1)/final.,odb def v): export ECO_START := $(2)/final.odb
+$(addprefix $(ECO)/round_$(1)/final.,odb def v): export ECO_EDITS := eco/round_$(1).tcl
+$(addprefix $(ECO)/round_$(1)/final.,odb def v): export ECO_OUT := $(ECO)/round_$(1)
+$(addprefix $(ECO)/round_$(1)/final.,odb def v): export ECO_CORE_MHZ := $(ECO_CORE_MHZ)
+
+$(addprefix $(ECO)/round_$(1)/final.,odb def v) &: $(2)/final.def $(ECO_DIGESTS)/round_$(1)
+	$$(call layout,flow/eco.tcl,$(ECO)/round_$(1)/eco.log)
+	grep -E '^(eco: (resized|core_clk)|tns|worst)' $(ECO)/round_$(1)/eco.log
+endef
+
+$(foreach index,$(shell seq $(words $(ECO_ROUNDS))),\
+  $(eval $(call eco_round,$(word $(index),$(ECO_ROUNDS)),$(word $(index),$(eco_starts)))))
+
+ECO_FINAL := $(addprefix $(ECO)/final.,odb def v)
+
+eco: $(ECO_FINAL) $(ECO)/final.gds
+
+$(ECO_FINAL): $(ECO)/final.%: $(ECO)/round_$(ECO_LAST)/final.%
+	cp $< $@
+
+$(ECO)/final.gds: $(ECO)/final.def $(DIGESTS)/gds
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --gds $@ --top che
+
+# every round against its start and the round limits, the last also against the base where
+# there are several, and the ECO netlist proved against the base's; all run before any fails
+eco_pairs := $(join $(addsuffix /final.def=,$(wordlist 1,$(words $(ECO_ROUNDS)),$(eco_starts))), \
+  $(addsuffix /final.def,$(addprefix $(ECO)/round_,$(ECO_ROUNDS))))
+
+eco-check: $(ECO_FINAL) $(BUILD)/final.def $(BUILD)/final.v
+	@status=0; \
+	for pair in $(eco_pairs); do \
+	  python3 scripts/eco_compare.py --start $${pair%%=*} --round $${pair#*=} || status=1; \
+	done; \
+	$(if $(word 2,$(ECO_ROUNDS)),python3 scripts/eco_compare.py --start $(BUILD)/final.def --round $(ECO)/final.def || status=1;) \
+	$(call prove_netlists,$(BUILD)/final.v,$(ECO)/final.v,$(ECO)/equivalence) || status=1; \
+	exit $$status
+
+# hand-off views of the ECO layout, each timing view in a session of its own
+ECO_VIEWS := $(ECO)/views
+ECO_VIEW_SCRATCH := $(ECO)/views_scratch
+ECO_FUNC_SDC := $(ECO_VIEWS)/che_func_115M2.sdc
+ECO_VIEW_SDC := $(ECO_VIEW_SCRATCH)/che_views.sdc
+
+eco-views: $(addprefix $(ECO_VIEWS)/,che.gds che.lef che.v che_func_115M2.sdc che_shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/che_$(corner).lib $(ECO_VIEWS)/che_$(corner).spef)
+
+$(ECO_VIEWS)/che.gds: $(ECO)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/che.v: $(ECO)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/che_shift.sdc: constraints/che_shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# the functional constraints whole, with the revision's clock set ahead of them
+$(ECO_FUNC_SDC): constraints/che_func.sdc
+	mkdir -p $(@D)
+	{ echo "# generated by make eco-views from constraints/che_func.sdc: core_clk at $(ECO_CORE_MHZ) MHz"; \
+	  echo "set ::env(CORE_MHZ) $(ECO_CORE_MHZ)"; \
+	  echo; cat $<; } > $@
+
+$(ECO_VIEWS)/che.lef: $(ECO)/final.odb flow/abstract.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(call view_session,flow/abstract.tcl,$(ECO_VIEW_SCRATCH)/abstract.log,BUILD_DIR=$(ECO))
+
+$(ECO_VIEW_SDC): $(ECO_FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n 'driving_cell' $@
+
+$(ECO_VIEWS)/che_%.lib $(ECO_VIEWS)/che_%.spef: $(ECO)/final.odb $(ECO_VIEW_SDC) flow/timing_model.tcl flow/settings.tcl
+	mkdir -p $(ECO_VIEWS)
+	$(call view_session,flow/timing_model.tcl,$(ECO_VIEW_SCRATCH)/timing_model_$*.log,BUILD_DIR=$(ECO) VIEW_CORNER=$* VIEW_SDC=$(ECO_VIEW_SDC) VIEW_SCRATCH=$(ECO_VIEW_SCRATCH))
+
+.PHONY: eco eco-check eco-views

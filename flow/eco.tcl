@@ -1,0 +1,290 @@
+source flow/settings.tcl
+
+# round inputs, named by make
+set start_db $::env(ECO_START)
+set edit_file $::env(ECO_EDITS)
+set round_dir $::env(ECO_OUT)
+file mkdir $round_dir
+
+# edits, one command a line, each with a trailing ;# comment naming the path that calls for it
+set edits {}
+set line_number 0
+set edit_channel [open $edit_file]
+while {[gets $edit_channel line] >= 0} {
+  incr line_number
+  set text [string trim $line]
+  if {$text eq "" || [string index $text 0] eq "#"} {
+    continue
+  }
+  if {![regexp {^(.*\S)\s*;#\s*\S} $text -> command] || ![info complete $command]} {
+    error "eco: $edit_file:$line_number is not one command with a ;# comment naming its path"
+  }
+  lappend edits $line_number $command
+}
+close $edit_channel
+puts "eco: [expr {[llength $edits] / 2}] edits in $edit_file"
+
+read_db $start_db
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
+# constraints of the revision
+set eco_core_mhz $::env(ECO_CORE_MHZ)
+set eco_periods [list core_clk [expr {round(2e7 / $eco_core_mhz) / 2e4}] \
+  axil_clk [expr {round(2e7 / $eco_core_mhz) / 1e4}]]
+set ::env(CORE_MHZ) $eco_core_mhz
+set_mode func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set periods_read {}
+foreach {clock period} $eco_periods {
+  set actual [get_property [get_clocks $clock] period]
+  if {abs($actual - $period) > 1e-5} {
+    error "eco: $clock at $actual ns, where the revision needs $period ns"
+  }
+  lappend periods_read "$clock [format %.4f $actual] ns"
+}
+puts "eco: [join $periods_read {, }]"
+read_sdc -mode shift $shift_sdc_file
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+
+source $layer_rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# parasitics
+# the slow and fast corners scale the rules' nominal capacitance by the spread of the PDK's
+# minimum and maximum sets, as sign-off does, and keep the resistance
+set corner_extraction {
+  slow 1.12 {slow shift_slow}
+  fast 0.88 {fast shift_fast}
+}
+
+proc scaled_rules {corner scale} {
+  set rules_file $::round_dir/rcx_$corner.rules
+  set nominal [open $::rcx_rules_file]
+  set scaled [open $rules_file w]
+  set section ""
+  set in_table 0
+  while {[gets $nominal line] >= 0} {
+    regexp {^Metal \d+ (\w+)} $line -> section
+    if {[string match "DIST count*" $line]} {
+      set in_table 1
+    } elseif {[string match "END DIST*" $line]} {
+      set in_table 0
+    } elseif {$in_table && $section ne "RESOVER" && [llength $line] == 4} {
+      lassign $line distance coupling fringe resistance
+      set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  return $rules_file
+}
+
+proc extract_corners {} {
+  foreach {corner scale scenes} $::corner_extraction {
+    extract_parasitics -ext_model_file [scaled_rules $corner $scale]
+    set spef $::round_dir/final_$corner.spef
+    write_spef $spef
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  }
+}
+
+proc report_round {stage} {
+  foreach scene $::scenes {
+    foreach delay {max min} {
+      puts "$stage: $delay in $scene"
+      report_checks -path_delay $delay -scenes $scene -format slack_only
+    }
+  }
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_tns -min
+}
+
+extract_corners
+with_output_to_variable start_report {report_round start}
+puts $start_report
+
+# snapshots of places and connections, to find what the edits touched
+proc places {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $found
+}
+
+proc connections {} {
+  set found [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# pins of like function on one cell, such as the inputs of a nand2, trade nets
+proc swap_pins {instance first second} {
+  set inst [$::block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "swap_pins: no instance $instance"
+  }
+  set first_iterm [$inst findITerm $first]
+  set second_iterm [$inst findITerm $second]
+  if {$first_iterm eq "NULL" || $second_iterm eq "NULL"} {
+    error "swap_pins: $instance has no pin $first or $second"
+  }
+  if {![$first_iterm isInputSignal] || ![$second_iterm isInputSignal]} {
+    error "swap_pins: $first and $second of $instance are not both inputs"
+  }
+  set first_net [$first_iterm getNet]
+  set second_net [$second_iterm getNet]
+  $first_iterm disconnect
+  $second_iterm disconnect
+  $first_iterm connect $second_net
+  $second_iterm connect $first_net
+}
+
+set resized {}
+set added {}
+set removed {}
+set moved {}
+set touched_nets {}
+
+if {[llength $edits] == 0} {
+  puts "eco: no edits, so the start is written out as it is"
+} else {
+  remove_fillers
+  set places_before [places]
+  set connections_before [connections]
+
+  global_route -start_incremental
+  foreach {line_number command} $edits {
+    puts "eco: $command"
+    if {[catch {uplevel #0 $command} message]} {
+      error "eco: $edit_file:$line_number: $message"
+    }
+  }
+
+  # legalize only the new and resized cells: the rest are locked where they stand
+  set places_edited [places]
+  dict for {name place} $places_edited {
+    if {![dict exists $places_before $name]} {
+      lappend added $name
+    } elseif {[lindex $place 0] ne [lindex [dict get $places_before $name] 0]} {
+      lappend resized $name
+    }
+  }
+  dict for {name place} $places_before {
+    if {![dict exists $places_edited $name]} {
+      lappend removed $name
+    }
+  }
+  set movable [dict create]
+  foreach name [concat $added $resized] {
+    dict set movable $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set places_after [places]
+  dict for {name place} $places_after {
+    if {[dict exists $places_before $name] && [lrange $place 1 end] ne [lrange [dict get $places_before $name] 1 end]} {
+      lappend moved $name
+      if {![dict exists $movable $name]} {
+        error "eco: $name moved, though the edits left it as it was"
+      }
+    }
+  }
+
+  # new wires for every net whose pins changed or moved
+  set connections_after [connections]
+  dict for {name pins} $connections_after {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+      lappend touched_nets $name
+    }
+  }
+  foreach name [lsort -unique [concat [dict keys $movable] $moved]] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched_nets [$net getName]
+      }
+    }
+  }
+  set touched_nets [lsort -unique $touched_nets]
+  foreach name $touched_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  if {[check_antennas] > 0} {
+    repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin
+    check_antennas
+  }
+
+  # fill before detailed routing, which then routes around it
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1
+  check_wiring
+}
+
+set counts [list resized [llength $resized] added [llength $added] removed [llength $removed] \
+  moved [llength $moved] nets_rerouted [llength $touched_nets] antenna_violations [check_antennas]]
+puts "eco: $counts"
+
+write_db $round_dir/final.odb
+write_def $round_dir/final.def
+write_verilog $round_dir/final.v
+
+# timing at the revision's periods on the extracted round
+if {[llength $edits] > 0} {
+  extract_corners
+}
+with_output_to_variable round_report {report_round round}
+puts $round_report
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+set report [open $round_dir/timing.rpt w]
+puts $report [join $periods_read ", "]
+puts $report "edits [expr {[llength $edits] / 2}] from $edit_file, start $start_db"
+dict for {name count} $counts {
+  puts $report "$name $count"
+}
+puts $report "\n$start_report\n$round_report"
+close $report

@@ -71,7 +71,7 @@ reason = "asynchronous assertion, release through two flops of axil_clk"
 
 [[retimed]]
 registers = ["u_estimator.keep", "u_estimator.out_din0", "u_estimator.out_din1"]
-reason = "the rtl check finds other next states for these registers from its free start states, while the flow's equivalence proof of the netlist against the RTL (make equivalence) passes; what they feed rests on the random runs"
+reason = "the rtl check reads the unpacked array keep [2][LANES] as two words with lane 0 in the top bit, while synthesis names each bit by its element, so the lanes of keep pair crossed, and out_din0 and out_din1, which read keep, differ with them; synthesis keeps all 68 registers as written, and the flow's equivalence proof of the netlist against the RTL passes"
 
 # The power check takes an SRAM's read at P(MEN) x P(REN), as if the two enables were
 # independent, while the wrappers raise REN only with MEN, so it counts about a third of

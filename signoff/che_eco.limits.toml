@@ -81,7 +81,11 @@ figure = "die_area_um2"
 min = 2489300
 max = 2489400
 
-# per round: 2% of the base's instances resized, 400 cells added, 1,000 moved
+# per round: 2% of the base's 67,004 instances (fill aside) resized, 400 cells added, 1,000 moved
+[[goal]]
+figure = "cells_resized"
+max = 1340
+
 [[goal]]
 figure = "cells_added"
 max = 400

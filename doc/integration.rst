@@ -78,37 +78,16 @@ Pins
 ====
 
 Signal pins are on Metal3 at a 3.36 um pitch on the west and east edges and
-on Metal2 at a 2.4 um pitch on the south edge. Each edge's pins are centred
-in the span below and keeps at least 10 um from the macros that bound it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 60
-
-   * - Edge
-     - Span
-     - Pins in order
-   * - West, north to south
-     - between CAP0 and CAP1
-     - s_axis_tdata[0] to [31], dfe_rst_n, dfe_clk, s_axis_tuser,
-       s_axis_tlast, s_axis_tready, s_axis_tvalid, s_axis_tdata[32] to [63]
-   * - East, north to south
-     - between OUT0 and OUT1
-     - m_axis_tdata[0] to [31], m_axis_tlast, m_axis_tvalid,
-       m_axis_tready, irq
-   * - South, west to east
-     - between CAP1 and PINV (509 um)
-     - scan_in[7] to [0], scan_en, test_mode, s_axil_awaddr[12] to [0],
-       s_axil_awvalid, s_axil_awready, s_axil_wdata[31] to [0],
-       s_axil_wstrb[3] to [0], s_axil_wvalid, s_axil_wready,
-       s_axil_bresp[1] to [0], s_axil_bvalid, s_axil_bready, axil_clk,
-       axil_rst_n, core_clk, core_rst_n, s_axil_araddr[12] to [0],
-       s_axil_arvalid, s_axil_arready, s_axil_rdata[31] to [0],
-       s_axil_rresp[1] to [0], s_axil_rvalid, s_axil_rready, scan_out[7]
-       to [0]
+on Metal2 at a 2.4 um pitch on the south edge. The west pins lie between CAP0
+and CAP1, the east pins between OUT0 and OUT1, and the south pins between CAP1
+and PINV, each group centred in its span and at least 10 um from the macros
+that bound it.
 
 The west edge carries 70 pins, the east edge 36 and the south edge 130. No
-pin is on the north edge. The die is 1,989.60 by 1,251.18 um.
+pin is on the north edge. The die is 1,989.60 by 1,251.18 um. Section Pin
+order gives every pin with its place.
+
+.. include:: pin_order.rst
 
 Power
 =====
@@ -171,7 +150,7 @@ block's figure and must come out of the chip's budget separately.
 Scan
 ====
 
-The block has 8 scan chains from scan_in[i] to scan_out[i], of 900 or 901
+The block has 8 scan chains from scan_in[i] to scan_out[i], of 954 or 955
 flops each. In shift mode scan_en and test_mode are 1, the reset pins are held
 high, and all three clock pins are driven at 40 ns with one phase. The
 memories are not in the chains and their BIST ports are tied off inside the
@@ -204,4 +183,9 @@ The Makefile builds each view from a clean checkout, for each revision.
        corners (nominal rules, capacitance times 1.12 at the slow corner
        and 0.88 at the fast corner, as sign-off extracts)
    * - SDC
-     - the block's functional constraints
+     - the block's functional and shift-mode constraints; the functional
+       constraints take core_clk from CORE_MHZ (111.36 by default), and the
+       ECO revision's copy sets it to 115.2 ahead of them
+   * - Pin order
+     - every pin with its edge, order, layer, width and centre (section Pin
+       order), the same for both revisions

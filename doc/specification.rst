@@ -899,12 +899,12 @@ Scan
 ====
 
 Every flop is a scan flop. Synthesis maps plain flops, and the floorplan step
-swaps each for its scan twin. After the first global placement the 7,201
-flops are stitched into 8 chains of 900 or 901. The flops are grouped by
+swaps each for its scan twin. After the first global placement the 7,634
+flops are stitched into 8 chains of 954 or 955. The flops are grouped by
 clock port, smallest tree first (dfe_clk, axil_clk, core_clk), so the chains
 change clock tree twice, with a lockup latch at each change. A synchronizer's
 second stage follows its first stage, and no chain ends on a first stage. A
-load takes 901 shift cycles, 36 us at 25 MHz.
+load takes 955 shift cycles, 38 us at 25 MHz.
 
 In shift mode scan_en and test_mode are 1, and the tester drives all three
 clock ports at 40 ns with one phase, so the shift constraints time the three
@@ -924,56 +924,55 @@ are undefined after a scan load.
 Size
 ====
 
-The trial synthesis run (runs/trial_synthesis.rst) maps the RTL at
-LANES = 2 against 8.6806 ns to 51,601 cells, 7,201 of them registers, with
-696 clock gates. The standard cells cover 0.786 mm² and the macros
-0.715 mm². The first placement run (runs/placement.rst) adds port, repair and
-tie cells, which brings the block to 57,525 placed cells before the clock tree
-and hold repair.
+The frozen RTL maps at LANES = 2 against 115.2 MHz to 54,950 cells, 7,634 of
+them registers, with 785 clock gates. The standard cells cover 0.840 mm² and
+the macros 0.715 mm². The trial synthesis run (runs/trial_synthesis.rst)
+chose the lane count on the first RTL, which gave 51,601 cells. Fitting both
+antennas side by side added 3,310 cells and 433 flops (runs/rtl_freeze.rst).
 
-.. list-table:: Cells after synthesis, LANES = 2
+.. list-table:: Cells after synthesis of the frozen RTL, LANES = 2
    :header-rows: 1
    :widths: 70 30
 
    * - Unit
      - Cells
    * - Estimator, lane 0
-     - 12,727
+     - 12,504
    * - Estimator, lane 1
-     - 11,642
+     - 12,119
    * - Estimator, control, rounding and broadcast
-     - 6,075
+     - 6,273
    * - Residual unit
-     - 8,867
+     - 8,922
    * - Levinson-Durbin unit
-     - 3,111
+     - 6,027
    * - Register bank
-     - 5,754
+     - 5,567
    * - Sequencer
-     - 1,895
+     - 1,885
    * - Top level glue
-     - 453
+     - 649
    * - Output unit
-     - 239
+     - 241
    * - AXI4-Lite slave
-     - 200
+     - 198
    * - Capture
-     - 166
-   * - Memory wrappers and reset synchronizers (by difference)
-     - 472
+     - 163
+   * - Memory wrappers and reset synchronizers
+     - 402
    * - Total
-     - 51,601
+     - 54,950
 
 The block is larger than the requirement's estimate of about 32,000 placed
 cells, and the plan's 29,700 cells after synthesis (33,000 placed) is
-corrected to 51,601 after synthesis and 57,525 placed. Three
-parts account for the difference:
+corrected to the figures above. Four parts account for the difference:
 
 - Each 16 x 16 multiplier takes about 950 cells, because the PDK has no
   full-adder cell. A lane holds eight, so the two lanes hold about 15,200
   cells of multipliers.
 - The residual unit holds the lag and rebuild registers of both antennas.
 - The register bank holds the 1,024 code bits of the four midamble codes.
+- The Levinson-Durbin unit has a datapath for each antenna.
 
 A third lane would add about 12,700 cells. A synthesis of the estimator alone
 gave 41,985 cells at LANES = 3 against 29,314 at LANES = 2, so the block would
@@ -1014,6 +1013,9 @@ the height on the 3.78 um row grid.
      - 1,593,075 um²
    * - Start utilization (893,510 um² of cells with scan flops)
      - 56.09%
+   * - Start utilization of the frozen RTL (951,105 um² of cells with
+       scan flops), on the same outline
+     - 59.70%
    * - Die, with a core margin of 4.80 um in x and 7.56 um in y
      - 1,989.60 by 1,251.18 um (2.49 mm²)
    * - Cells and macros over the core after placement (sign-off
@@ -1024,8 +1026,10 @@ The sign-off figure counts the macros, so the floorplan check
 (scripts/check_floorplan.py) measures the start utilization. The first
 placement run (runs/placement.rst) ends global placement on this outline with
 an overflow of 0.099. The block has no
-power ring, and its pins sit on the die edge. The outline is fixed at RTL
-freeze.
+power ring, and its pins sit on the die edge. The outline was fixed at the
+first RTL freeze. The fit of both antennas side by side came after it and
+raised the start utilization to 59.70%, which is listed as a miss
+(runs/rtl_freeze.rst).
 
 Macro placement
 ---------------

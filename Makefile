@@ -20,7 +20,7 @@ EQUIV_NETLIST ?= $(BUILD)/placed.v
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths \
+.PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths antenna-strict \
   scan-sim xprop-sim signoff-ci \
   signoff-run signoff-eco-run signoff model-test ci clean FORCE
 .DELETE_ON_ERROR:
@@ -168,6 +168,10 @@ $(PATHS_DIR)/%/setup.rst: $(BUILD)/final.def $(BUILD)/final.v $(SIGNOFF_OUT)/rep
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/report_paths.tcl > $(@D)/session.log 2>&1 \
 	  || { tail -20 $(@D)/session.log; exit 1; }
 	python3 scripts/path_classes.py --netlist $(BUILD)/final.v --count $(PATH_COUNT) $(@D)/setup.tsv $(@D)/hold.tsv
+
+# the PDK's antenna deck made stricter, on the final GDS; about half an hour on one thread
+antenna-strict: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $< --top che --work $(BUILD)/antenna_strict --threads 1
 
 # own simulations from X, on the kit's cell and SRAM models
 SIM_NETLIST ?= $(BUILD)/placed.v

@@ -48,10 +48,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set in_series 0
+  set at_macro 0
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
       set in_series 1
     }
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set at_macro 1
+    }
+  }
+  # the platform's views of two SRAMs give their outputs' load limit as a string, which
+  # the repair does not read, so a buffer beside a read data pin stays
+  if {$at_macro} {
+    continue
   }
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {

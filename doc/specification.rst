@@ -150,9 +150,10 @@ The Levinson-Durbin unit then fits both antennas side by side. One sequence
 of states, steps and orders drives two datapaths, and each datapath has its
 own recursion registers, reciprocal and two multipliers: lane 0 for the serial
 chain of the reciprocal, k, K2 and E, and lane 1 for the sum S and the
-coefficient updates. Orders cannot overlap. Each takes 24 cycles (the limit
-is 30), with the reciprocal (normalization, seed table and one Newton-Raphson
-step) pipelined inside it. The unit normalizes the lags of both antennas in
+coefficient updates. Orders cannot overlap. Each takes 24 cycles, with the
+reciprocal (normalization, seed table and one Newton-Raphson step) pipelined
+inside it. Normalization, store and write take 20 cycles, so an order may take
+at most 25 cycles within the 120-cycle limit. The unit normalizes the lags of both antennas in
 10 cycles, runs the four orders in 96 cycles and stores the five result words
 of each antenna into its lag ring in 5 cycles. OUT[128..132] of both antennas
 are then written in the same 5 cycles, with one write enable and address.
@@ -928,7 +929,8 @@ The frozen RTL maps at LANES = 2 against 115.2 MHz to 54,950 cells, 7,634 of
 them registers, with 785 clock gates. The standard cells cover 0.840 mm² and
 the macros 0.715 mm². The trial synthesis run (runs/trial_synthesis.rst)
 chose the lane count on the first RTL, which gave 51,601 cells. Fitting both
-antennas side by side added 3,310 cells and 433 flops (runs/rtl_freeze.rst).
+antennas side by side made the Levinson-Durbin unit 2,916 cells and 433 flops
+larger (runs/rtl_freeze.rst).
 
 .. list-table:: Cells after synthesis of the frozen RTL, LANES = 2
    :header-rows: 1
@@ -1104,9 +1106,12 @@ under GRAM.
 
 GRAM broadcasts into the north channel and reaches the south channel around
 the island, and PINV the reverse. Capture logic and its synchronizers sit at
-the west between CAP0 and CAP1, next to the sample pins. The output unit, the
-Levinson-Durbin unit and the result pins sit between OUT0 and OUT1 at the
-east. The register bank and the sequencer sit above the south pin gap.
+the west between CAP0 and CAP1, next to the sample pins. The output unit and
+the result pins sit between OUT0 and OUT1 at the east. The Levinson-Durbin
+unit is too large for that pocket and is placed between the island and OUT1,
+antenna 0's datapath to the north and antenna 1's near the middle of the
+core, so antenna 1's products leave the south channel on their way to it.
+The register bank and the sequencer sit above the south pin gap.
 
 The south row sets the narrowest outline that this arrangement allows.
 CAP1, PINV, the 310 um of pins and 10 um of clearance at each end of them

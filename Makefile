@@ -22,7 +22,7 @@ include tools/tools.mk
 
 .PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths antenna-strict \
   scan-sim xprop-sim signoff-ci \
-  signoff-run signoff-eco-run signoff model-test ci clean FORCE
+  signoff-run signoff-eco-run signoff-base signoff-eco signoff model-test ci clean FORCE
 .DELETE_ON_ERROR:
 
 # stage inputs by content: a digest file changes only when the content of its inputs does, so a
@@ -32,8 +32,8 @@ DIGESTS := $(BUILD)/digests
 define digest_rule
 $(DIGESTS)/$(1): FORCE
 	@mkdir -p $(DIGESTS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); sha256sum $(2) > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 SYNTH_INPUTS := $(RTL) constraints/che_func.sdc tools/synth.tcl tools/scan_enable_gates.py tools/tools.mk
@@ -217,28 +217,43 @@ ci:
 
 # sign-off of the whole block, from the RTL to the views, then the own checks on the routed netlist
 # SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_JOBS ?= 8
+
 signoff-run:
-	signoff run signoff/che.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/che.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# the 115.2 MHz revision from the routed base, with its own sign-off
+signoff-eco-run:
+	signoff run signoff/che_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$(BUILD)/final.v" \
   "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
   "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
-# the 115.2 MHz revision from the routed base, with its own sign-off
-signoff-eco-run:
-	signoff run signoff/che_eco.toml -j 8 $(SIGNOFF_FLAGS)
+BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS)
+ECO_STEPS = eco eco-views signoff-eco-run eco-check "check-pin-order PIN_ORDER_DEF=$(ECO)/final.def"
 
-ECO_CHECKS := eco-check "check-pin-order PIN_ORDER_DEF=build/che_eco/final.def"
-SIGNOFF_STEPS := gds views signoff-run current-density $(FINAL_CHECKS) eco eco-views signoff-eco-run $(ECO_CHECKS)
+# every step runs, so that one failure does not hide the next
+define run_steps
+@passed=0; failed=0; \
+for step in $(1); do \
+  echo "$@: $$step"; \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "$@: $$step failed"; fi; \
+done; \
+echo "$@: $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
 
+signoff-base:
+	$(call run_steps,$(BASE_STEPS))
+
+signoff-eco:
+	$(call run_steps,$(ECO_STEPS))
+
+# both revisions from the routed base, their sign-off runs side by side
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
 
 clean:
 	rm -rf $(BUILD)
@@ -281,7 +296,7 @@ eco: $(ECO_FINAL) $(ECO)/final.gds
 $(ECO_FINAL): $(ECO)/final.%: $(ECO)/round_$(ECO_LAST)/final.%
 	cp $< $@
 
-$(ECO)/final.gds: $(ECO)/final.def $(DIGESTS)/gds
+$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --gds $@ --top che
 
 # every round against its start and the round limits, the last also against the base where

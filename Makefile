@@ -89,7 +89,7 @@ VIEW_SCRATCH := build/views_scratch
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SDC := $(VIEW_SCRATCH)/che_views.sdc
 
-views: $(addprefix $(VIEWS)/,che.gds che.lef che.v che.sdc) \
+views: $(addprefix $(VIEWS)/,che.gds che.lef che.v che.sdc che_shift.sdc che_pin_order.csv) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/che_$(corner).lib $(VIEWS)/che_$(corner).spef)
 
 $(VIEWS)/che.gds: $(BUILD)/final.gds
@@ -103,6 +103,16 @@ $(VIEWS)/che.v: $(BUILD)/final.v
 $(VIEWS)/che.sdc: constraints/che_func.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS)/che_shift.sdc: constraints/che_shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# the pin order from the routed DEF, held to the committed one
+$(VIEWS)/che_pin_order.csv: $(BUILD)/final.def scripts/pin_order.py doc/pin_order.csv
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $< --check doc/pin_order.csv
+	python3 scripts/pin_order.py --def $< --rst $(@D)/che_pin_order.rst --csv $@
 
 $(VIEWS)/che.lef: $(BUILD)/final.def flow/abstract.tcl flow/settings.tcl
 	$(call view_session,flow/abstract.tcl,$(VIEW_SCRATCH)/abstract.log)
@@ -319,7 +329,7 @@ ECO_VIEW_SCRATCH := $(ECO)/views_scratch
 ECO_FUNC_SDC := $(ECO_VIEWS)/che_func_115M2.sdc
 ECO_VIEW_SDC := $(ECO_VIEW_SCRATCH)/che_views.sdc
 
-eco-views: $(addprefix $(ECO_VIEWS)/,che.gds che.lef che.v che_func_115M2.sdc che_shift.sdc) \
+eco-views: $(addprefix $(ECO_VIEWS)/,che.gds che.lef che.v che_func_115M2.sdc che_shift.sdc che_pin_order.csv) \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/che_$(corner).lib $(ECO_VIEWS)/che_$(corner).spef)
 
 $(ECO_VIEWS)/che.gds: $(ECO)/final.gds
@@ -333,6 +343,11 @@ $(ECO_VIEWS)/che.v: $(ECO)/final.v
 $(ECO_VIEWS)/che_shift.sdc: constraints/che_shift.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+$(ECO_VIEWS)/che_pin_order.csv: $(ECO)/final.def scripts/pin_order.py doc/pin_order.csv
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $< --check doc/pin_order.csv
+	python3 scripts/pin_order.py --def $< --rst $(@D)/che_pin_order.rst --csv $@
 
 # the functional constraints whole, with the revision's clock set ahead of them
 $(ECO_FUNC_SDC): constraints/che_func.sdc

@@ -6,7 +6,9 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R12 come from that review and rows S1 to S5 from a second
-reading of the plan. Every fault was fixed in the plan before the RTL was
+reading of the plan. Rows F1 to F5 come from the review of the one
+architecture change after the RTL freeze, the fit of both antennas side by
+side, and its cause. Every fault was fixed in the plan before the RTL was
 written, and the specification describes the fixed design. The fix of R9
 did not bring the block down to the requirement's estimate of about
 32,000 cells, as the specification's section Size explains.
@@ -181,6 +183,49 @@ did not bring the block down to the requirement's estimate of about
      - the functional and shift-mode constraints, and the whole sign-off
        run of the routed base (runs/route.rst), whose slack check passes
        with them in both modes at every corner
+   * - F1
+     - Both antennas' lags are complete at the same cycle, and the
+       Levinson-Durbin unit fitted antenna 1 after antenna 0, so the
+       record's last fit word was written 227 cycles after the last lag,
+       against the requirement's 120.
+     - serious
+     - One order sequence drives a datapath for each antenna, each on the
+       two multipliers of its own antenna in lanes 0 and 1. The last fit
+       word is written 116 cycles after the last lag.
+     - an assertion in che_fit that fails any bench run in which the write
+       comes later than 120 cycles (it failed every run of the previous
+       RTL, runs/rtl_freeze.rst)
+   * - F2
+     - The second datapath adds 2,916 cells and 433 flops on the outline
+       fixed at the first freeze, so the start utilization is 59.70%
+       against the requirement's 56%.
+     - serious
+     - None in the design: the outline is held by the locked die-area
+       goal, and sharing the arithmetic between the antennas one step
+       apart would put the last write at exactly 120 cycles. The miss is
+       listed and needs the customer's acceptance.
+     - scripts/check_floorplan.py, listed in signoff/pending
+   * - F3
+     - The specification gave an order's limit as 30 cycles. Normalization,
+       store and write take 20 cycles, so an order of 30 cycles would put
+       the last write at 140.
+     - minor
+     - The specification states 25 cycles as the limit of an order.
+     - the assertion in che_fit
+   * - F4
+     - The specification placed the Levinson-Durbin unit between OUT0 and
+       OUT1. That pocket holds about 141,000 um2, too little for 6,027
+       cells, and the unit is placed between the island and OUT1.
+     - minor
+     - The specification describes the placement as built. The paths from
+       lane 1 to the unit have +1.04 ns or more at 8.6806 ns.
+     - the worst paths of the closed base (runs/base_closure.rst)
+   * - F5
+     - No case has one antenna with R(0) = 0 and the other not, so the
+       zero-word store of one antenna beside a live fit is untested.
+     - minor
+     - Cases with either antenna silent join a bench run.
+     - the bench (see the closing record of the base)
 
 The testbench (tb/che_tb.sv) has ten runs: workload, gsm, td_modes,
 reset_dfe, reset_core, reset_axil, reset_random, axil, backpressure and

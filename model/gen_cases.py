@@ -279,6 +279,24 @@ def build_cases(tables):
     # all-zero window gives R(0) = 0
     add("td_zero", config(offset=16), [0] * 150)
 
+    # one antenna sees an integer channel without noise, which its taps rebuild exactly, so its R(0)
+    # is 0 while the other antenna is fitted as in td_clean; the taps are divided by the packet's
+    # amplitude so that the samples come out as exact integers
+    exact = [complex(-40, 56), 0, complex(24, 8), 0, 0, 0, complex(-8, -16)]
+    for antenna in (1, 0):
+        rng = random.Random(125 - antenna)
+        channels = [random_channel(rng, 2, 6)]
+        channels.insert(antenna, [h / 3000.0 for h in exact])
+        add("td_zero_ant%d" % antenna, config(code_select=1, offset=16),
+            td_packet(rng, codes[1], channels, 16, 160, snr_db=None), channels, 3000.0, None)
+
+    # full-scale windows with every tap removed, so the residual is the window itself. Antenna 0 holds
+    # -32768 on both components and gives the largest R(0) the lags can reach, 2^38.
+    rng = random.Random(126)
+    levels = (32767, -32768)
+    beats = [model.pack_beat((-32768, -32768), (rng.choice(levels), rng.choice(levels))) for _ in range(160)]
+    add("td_fullscale", config(code_select=2, offset=16, shift=6, threshold=NO_TAPS), beats)
+
     # large samples at shift 0 saturate y16, the taps and the residual
     rng = random.Random(123)
     channels = [random_channel(rng, 3, 10), random_channel(rng, 2, 4)]

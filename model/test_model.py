@@ -156,6 +156,27 @@ def test_td_clean_recovers_channel(slots):
         assert np.max(error) < 2.5
 
 
+def test_td_one_antenna_without_residual(slots):
+    for zero in range(2):
+        case, result = slots["td_zero_ant%d" % zero]
+        fitted = 1 - zero
+        exact = np.zeros(128, dtype=complex)
+        exact[:len(case["channels"][zero])] = np.array(case["channels"][zero]) * case["amplitude"]
+        assert np.array_equal(as_complex(result["h"][zero]), np.round(exact))
+        assert result["R"][zero] == [(0, 0)] * 5
+        assert result["a"][zero] == [(0, 0)] * 4 and result["power_word"][zero] == 0
+        assert result["R"][fitted][0][0] > 0 and result["power_word"][fitted] != 0
+        assert any(a != (0, 0) for a in result["a"][fitted])
+
+
+def test_td_fullscale_reaches_largest_lag(slots):
+    _, result = slots["td_fullscale"]
+    assert all(tap == (0, 0) for taps in result["h"] for tap in taps)
+    assert result["R"][0][0] == (2 ** 38, 0)
+    assert result["R"][1][0][0].bit_length() == 38
+    assert result["z"] == [24, 23]
+
+
 def test_td_noisy_recovers_channel(slots):
     for case, result in active(slots, model.TD):
         if case["snr_db"] is None or case["name"] == "td_saturate":

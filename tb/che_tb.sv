@@ -1091,8 +1091,9 @@ module che_tb;
 
   // TD modes, settings written during a slot, mode change with a record pending
   task automatic test_td_modes();
-    int shift5, shift6, threshold, offset0, offset128, gsm_next, gsm_pending, gsm_after;
+    int shift5, shift6, threshold, offset0, offset128, gsm_next, gsm_pending, gsm_after, fullscale;
     int code [4];
+    int zero [2];
     logic [31:0] status;
     int stalls;
 
@@ -1104,7 +1105,9 @@ module che_tb;
     case_index("gsm_tsc1", gsm_next);
     case_index("gsm_tsc2", gsm_pending);
     case_index("gsm_tsc5", gsm_after);
+    case_index("td_fullscale", fullscale);
     for (int k = 0; k < 4; k++) case_index($sformatf("td_code%0d", k), code[k]);
+    for (int k = 0; k < 2; k++) case_index($sformatf("td_zero_ant%0d", k), zero[k]);
     load_common();
     stalls = 0;
 
@@ -1124,7 +1127,12 @@ module che_tb;
     run_slot(shift6);
     run_slot(threshold);
     for (int k = 1; k < 4; k++) run_slot(code[k]);
-    wait_records(8 * TD_SLOT_TIMEOUT);
+
+    // R(0) = 0 on antenna 1, then on antenna 0, then the largest R(0)
+    run_slot(zero[1]);
+    run_slot(zero[0]);
+    run_slot(fullscale);
+    wait_records(11 * TD_SLOT_TIMEOUT);
 
     // GSM settings written while a TD record waits for the output
     ready_mode = READY_HOLD;
@@ -1150,7 +1158,7 @@ module che_tb;
 
     wait_quiet(1000);
     check_register(ADDR_STALLS, 32'(stalls), 32'hFFFF, "STALLS");
-    check_register(ADDR_SLOTS_DONE, 32'd13, 32'hFFFF, "SLOTS_DONE");
+    check_register(ADDR_SLOTS_DONE, 32'd16, 32'hFFFF, "SLOTS_DONE");
     check_drops(0, 0, 0);
   endtask
 

@@ -224,8 +224,9 @@ did not bring the block down to the requirement's estimate of about
      - No case has one antenna with R(0) = 0 and the other not, so the
        zero-word store of one antenna beside a live fit is untested.
      - minor
-     - Cases with either antenna silent join a bench run.
-     - the bench (see the closing record of the base)
+     - Cases with either antenna's residual zero (td_zero_ant0,
+       td_zero_ant1) join the bench.
+     - bench run td_modes, each record against the model
 
 The testbench (tb/che_tb.sv) has ten runs: workload, gsm, td_modes,
 reset_dfe, reset_core, reset_axil, reset_random, axil, backpressure and

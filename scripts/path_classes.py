@@ -232,7 +232,8 @@ def write_case(list_path, netlist, count):
     blocks = read_report(report_path)
     if len(paths) != count:
         raise PathError(f"{list_path}: {len(paths)} paths, {count} asked for")
-    if any(later["slack"] < earlier["slack"] for earlier, later in zip(paths, paths[1:])):
+    # the timer sorts on slack rounded to the femtosecond
+    if any(later["slack"] < earlier["slack"] - 1e-5 for earlier, later in zip(paths, paths[1:])):
         raise PathError(f"{list_path}: paths not sorted by slack")
     if abs(paths[0]["slack"] - header["worst"]) > 2e-6:
         raise PathError(f"{list_path}: worst slack {header['worst']} differs from the first path's {paths[0]['slack']}")

@@ -157,11 +157,13 @@ ports that have one, clocks and resets included. The unread bits
 s_axil_awaddr[1:0] and s_axil_araddr[1:0] have no gate and no diode.
 
 A diode protects a gate only where the router joins the two at or below the
-layer of the top's wire, which the block cannot promise for every pin. With a
-1,000 um wire added on every input pin, the PDK's antenna deck made stricter
-(``scripts/antenna_strict.py``) still flagged s_axil_awaddr[8] and
-s_axil_wdata[15] on an earlier routing, where pin and gate were joined on
-Metal2 and the diode only through Metal3. The top must therefore place its own
+layer of the top's wire, which the block cannot promise for every pin. The
+block alone passes the PDK's antenna deck made stricter
+(``scripts/antenna_strict.py``). With a 1,000 um Metal2 or Metal3 wire added
+on every input pin, the same deck flags the input buffers of s_axil_awaddr[10],
+s_axil_awaddr[4], s_axil_wdata[28] and s_axil_wdata[11] (ratios 1,124 to
+1,904 against 200), whose pins reach the buffer on Metal2 while the diode is
+joined through Metal3. The top must therefore place its own
 sg13g2_antennanp beside each input pin of the block, and beside each of its
 own gates that a block output drives, before global routing, and check its GDS
 with the stricter deck. A ratio up to 220 against the limit of 200 may stand.

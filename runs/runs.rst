@@ -58,3 +58,35 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as above
      - 0
      - 989,458 (63,423 cells)
+   * - Placement of the frozen RTL, periods rounded apart (placed.log, not kept)
+     - placement
+     - -2.61 at 8.6806 (no common edge with axil_clk)
+     - -1,074
+     - not timed
+     - 0.187 (timing-driven pass)
+     - not routed
+     - not recorded
+   * - `First sign-off of the frozen RTL <base_closure.rst>`_, commit c296357
+     - GDS, SIGNOFF FAIL (electrical, stopped before drc)
+     - +0.60 at 8.68055, +0.89 at 8.9799 (flow)
+     - 0
+     - +0.10 (fast, flow)
+     - 252 tracks over reduced capacity, none short of tracks
+     - 0
+     - not recorded
+   * - `Closed base <base_closure.rst>`_, make signoff at 6078bbc with --record
+     - SIGNOFF PASS
+     - +1.135 at 8.9799
+     - 0
+     - +0.113 (fast)
+     - 132 tracks on 109 edges over reduced capacity, none short of tracks
+     - 0
+     - 1,048,787 (67,101 cells)
+   * - `ECO round 0 <eco/round_0.rst>`_, the same run
+     - SIGNOFF OPEN (frozen and cell-count goals, tool items)
+     - +0.844 at 8.68055
+     - 0
+     - +0.113 (fast)
+     - unchanged
+     - 0
+     - 1,048,787 (67,101 cells)

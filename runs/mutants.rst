@@ -41,3 +41,29 @@ GSM level and tone cases: 27 of 30 mutants over all modules caught (bar 26) and
 
 The last four are kept as listed survivors. None of them has a test that
 could see it at the block's ports under the specified operating conditions.
+
+Frozen RTL
+==========
+
+The fit of both antennas side by side (runs/rtl_freeze.rst) changed the draw. The
+whole sign-off run of the closed base (runs/base_closure.rst) caught 26 of 30 and 18
+of 20. Its survivors in the draw over all modules were 6, 15 and 19 above (15 is the
+GRAM read enable, 16 before) and one in the fit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 28
+     - ``che_levinson.sv`` bit 3 of a constant inverted in the
+       normalization index of antenna 0's R(0)
+     - survived, then caught by td_fullscale, whose R(0) is 2^38 (index
+       38 becomes 46). Before it the cases reached indices 0 to 35 only.
+
+With td_fullscale and the two cases with one antenna's residual zero in the bench
+run td_modes, ``signoff run signoff/che.toml --only coverage,mutants`` caught 27 of
+30 and 18 of 20, with the control survivors 108 and 109 (110 and 111 above). No case
+reaches index 36, or 38 on antenna 1.

@@ -6,54 +6,76 @@ estimates both channel impulse responses by correlation and deconvolution (or
 by a stored least-squares pseudo-inverse in GSM), fits an order-4 whitening
 filter to each residual, and streams taps, whitening coefficients and
 prediction error power to the joint detector. It is one flat block on IHP
-SG13G2 with eight PDK SRAMs, running core_clk at 111.36 MHz, with a second
-revision at 115.2 MHz to be made by timing ECO rounds on the routed database.
+SG13G2 with eight PDK SRAMs, in two revisions with the same outline, pins and
+power grid: the base at core_clk 111.36 MHz and a second revision at 115.2 MHz,
+made by timing ECO rounds on the routed base.
 
-![Routed block](runs/route.png)
+![Routed block](runs/base.png)
 
-The RTL is frozen at f1aa664. The base revision at 111.36 MHz is routed to GDS
-and signed off: the whole sign-off run with `--record` on the layout of commit
-a16fdaf gave SIGNOFF PASS (29 checks passed, none pending), and the project's
-own checks passed ([routed base](runs/route.rst)). The 115.2 MHz revision by ECO
-rounds has not started, so the hand-off is not complete.
+The RTL is frozen at 21f6e71. The base is signed off: `make signoff` from a
+clean checkout of 6078bbc with `--record` gave SIGNOFF PASS for `che` (28
+checks passed) and passed every own check ([closed base](runs/base_closure.rst)).
+The 115.2 MHz revision is the routed base unchanged, because it meets 115.2 MHz
+without an edit ([ECO round 0](runs/eco/round_0.rst)). Its sign-off gave
+SIGNOFF OPEN, not PASS: every check passed except the frozen comparison, which
+stops on a database equal to its start, and the three cell-count goals that
+take their figures from it. Those stand in `signoff/pending` as tool items, and
+the project's own comparison stands in. The start utilization misses the
+requirement's 56% (59.70%), also listed. The pin order is offered to the joint
+detector's owner and has not been accepted.
 
 ## Targets
 
-Figures from the whole sign-off run made at commit a16fdaf
-(layout of the frozen RTL f1aa664), unless the row names another run.
+Figures from the run of `make signoff` at commit 6078bbc (both revisions, same
+routed database), unless the row names another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,198 | bench run workload (`bench_slot_cycles`) |
-| core_clk setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.9799 ns, slack >= 0 | +1.123 ns | [routed base](runs/route.rst) |
-| Repair target before the clock tree | 8.6806 ns | +0.88 ns after routing (flow's extraction) | [routed base](runs/route.rst) |
-| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.061 ns | [routed base](runs/route.rst) |
-| Modes | func and shift | both timed at every corner, slack 39 of 39 items | [routed base](runs/route.rst) |
-| Start utilization, 1.6:1 | 56% | 56.09%, 1.602 | [RTL freeze](runs/rtl_freeze.rst) |
-| Die | fixed at RTL freeze | 1,989.60 x 1,251.18 um | [RTL freeze](runs/rtl_freeze.rst) |
-| Cells | about 32,000 (estimate) | 51,496 after synthesis, 63,423 placed with tree, hold and antenna cells | [trial synthesis](runs/trial_synthesis.rst) |
-| Clock skew, latency, slew at typical | 150 ps slew | skew 0.218 ns, latency 1.928 ns, slew 66 ps, port skew 0.085 ns | [routed base](runs/route.rst) |
-| Scan | 8 chains within 5% | 8 chains of 900 to 901 flops, flushed in simulation | [routed base](runs/route.rst) |
-| Static IR drop per rail | 3% | 0.027% (0.32 mV), fed over every TopMetal1 pin of the block | [routed base](runs/route.rst) |
-| Power at the workload | | 29.7 mW | [routed base](runs/route.rst) |
-| Signals Metal1 to Metal5, grid Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1 | [routed base](runs/route.rst) |
-| DRC and LVS | clean | clean | [routed base](runs/route.rst) |
-| 115.2 MHz by ECO rounds | sign-off at 8.6806 ns | not started | |
+| Target | Specification | Base, 111.36 MHz | ECO revision, 115.2 MHz | Run |
+|---|---|---|---|---|
+| Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,087 | 24,084 | bench run workload (`bench_slot_cycles`) |
+| Fit of one antenna, from its last lag | at most 120 cycles | 116 | 116 | assertion in every bench run ([RTL freeze](runs/rtl_freeze.rst)) |
+| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0 | +1.135 ns at 8.9799 ns | +0.844 ns at 8.68055 ns | [closed base](runs/base_closure.rst), [round 0](runs/eco/round_0.rst) |
+| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.113 ns | +0.113 ns | same |
+| Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | same |
+| Port budgets | 45% (samples, results), 40% (AXI4-Lite, test) | met in every mode and corner | met | same (`sdc`, `slack`) |
+| Start utilization, 1.6:1 | 56% | 59.70% on the outline fixed at 56.09%, listed as a miss | the same | [RTL freeze](runs/rtl_freeze.rst) |
+| Die | fixed at RTL freeze | 1,989.60 x 1,251.18 um, 2,489,348 um2 | the same | goals check |
+| Cells | about 32,000 (estimate) | 54,942 after synthesis, 67,101 placed | the same | [closed base](runs/base_closure.rst) |
+| ECO round limits | 2% resized, 400 added, 1,000 moved | | 0, 0, 0 (own comparison) | [round 0](runs/eco/round_0.rst) |
+| Clock skew, latency, slew at typical | 150 ps slew | 0.262 ns, 1.873 ns, 56 ps; port skew 0.092 ns | the same | same |
+| Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | same |
+| Static IR drop per net | 3% | 0.065% (0.78 mV), fed at the top's TopMetal2 crossings | 0.067% | same |
+| Current density of the grid | technology LEF limits | worst ratio 0.31 (Metal1 rails) | the same grid | `make current-density` |
+| Power at the workload | | 35.8 mW, 7.5 mW of it in the SRAMs | 36.8 mW | same |
+| Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | same |
+| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | same |
+| Antennas at the block's edge | | diode at each of 147 input ports; stricter deck 0 violations | the same GDS | [closed base](runs/base_closure.rst) |
+| Equivalence | | netlist against RTL proved | round 0 against the frozen netlist proved | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 26 of 30, 18 of 20 | the same | same |
 
 The block is larger than the requirement's estimate of about 32,000 cells.
-The trial synthesis explains why and how the lane count was chosen.
+The trial synthesis and the specification's section Size explain why.
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the full-size RTL at
-`LANES = 2` (frozen), the testbench (every run passes, coverage 99.5% of
-lines, mutants 27 of 30 and 18 of 20), the constraints for both modes, the
-floorplan, power grid, scan, placement, clock trees, routing, GDS, the
-hand-off views, and the project's own scan shift, four-state, floorplan and
-equivalence checks.
+`LANES = 2` with the fit of both antennas side by side, the testbench, the
+constraints for both modes, floorplan, power grid with the top's feed stated,
+scan, placement, clock trees, routing, edge antenna diodes, GDS and the
+hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners,
+netlist, SDC of both modes, pin order), the worst paths by class, the repair
+buffer count, and the project's own scan shift, four-state, floorplan, pin
+order, current-density, stricter antenna, ECO comparison and equivalence checks.
 
-Open: the ECO revision at 115.2 MHz with its own sign-off configuration and
-round records. `signoff/pending` is not needed, because the base has no miss.
+Open, each in `signoff/pending` or the run records:
+
+- Start utilization 59.70% against 56%: the fit change after the outline was
+  fixed added 2,916 cells; the die is locked.
+- `che_eco`: the frozen check and its cell-count goals cannot judge the
+  unchanged base (tool items); `scripts/eco_compare.py` gives 0 changes.
+- With a long wire on every input pin, the stricter antenna deck still flags
+  four input buffers; the top must place its own diodes (integration notes).
+- The pin order's acceptance by the joint detector's owner lies outside the
+  project.
 
 ## Running
 
@@ -63,36 +85,43 @@ The test command is
 
 It runs the sign-off command on the lock, design, bench, coverage and mutants,
 the model's own tests, synthesis through global placement, the equivalence of
-the placed netlist with the RTL, the early sign-off run on the placed DEF, and
-`scripts/check_floorplan.py`. `.ci/run` installs what it needs and calls it.
+the placed netlist with the RTL, the early sign-off run on the placed DEF,
+`scripts/check_floorplan.py` and the pin order check. `.ci/run` installs what
+it needs and calls it.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make gds`, and `make views` for the hand-off views (GDS, LEF, Liberty and SPEF at
-three corners, netlist, SDC). `make signoff` rebuilds everything from the RTL and
-runs the sign-off command whole and the project's own checks on the routed netlist.
-Results go to `build/che/`; each stage is redone only when the content of its inputs
-changes.
+`make gds`, and `make views` for the hand-off views. `make eco` builds the
+115.2 MHz revision from the routed base by the rounds listed in the Makefile,
+`make eco-check` compares it with the base and proves it equivalent, and
+`make eco-views` writes its views. `make signoff` rebuilds both revisions from
+the RTL and runs the sign-off command whole on each, side by side, and the
+project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed on.
+`make paths` reports the worst paths by class and `make antenna-strict` runs
+the stricter antenna deck (about half an hour). Results go to `build/`; each
+stage is redone only when the content of its inputs changes.
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off of record; only SIGNOFF
-PASS counts), OpenROAD and KLayout for pictures and the GDS, Verilator, and
-Python 3 with NumPy and pytest, all on the PDK IHP SG13G2 in `$PDK_ROOT`.
-Synthesis, layout, simulation and equivalence run on the tools that
-`tools/README.rst` names, with their versions and the step each one runs.
+PASS counts), OpenROAD and KLayout for pictures, path reports and the GDS,
+Verilator, and Python 3 with NumPy and pytest, all on the PDK IHP SG13G2 in
+`$PDK_ROOT`. Synthesis, layout, simulation and equivalence run on the tools
+that `tools/README.rst` names, with their versions and the step each one runs.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, pin order |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | reference model, case generator and its tests |
-| `tests/cases/` | generated test inputs and expected records |
+| `tests/` | generated test inputs and expected records, scan and four-state simulations |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, scan, placement and later stages |
-| `scripts/` | floorplan check, cell count by unit, layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and report scripts |
+| `eco/` | edit lists of the ECO rounds |
+| `scripts/` | own checks, cell count by unit, supply feed, pin order, layout picture |
+| `signoff/` | sign-off configurations of both revisions, the locked limits, the pending list |
+| `designs/` | design description of the 115.2 MHz revision |
 | `runs/` | run table and run records |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |

@@ -230,6 +230,6 @@ did not bring the block down to the requirement's estimate of about
 
 The testbench (tb/che_tb.sv) has ten runs: workload, gsm, td_modes,
 reset_dfe, reset_core, reset_axil, reset_random, axil, backpressure and
-windows. Together they cover 99.5% of the RTL lines and 98.8% of its
+windows. Together they cover 99.5% of the RTL lines and 99.1% of its
 branches. The mutation check finds 27 of 30 mutants (the bar is 26) and 18 of
 20 in the control logic (the bar is 14), as runs/mutants.rst records.

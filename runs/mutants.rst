@@ -66,4 +66,5 @@ GRAM read enable, 16 before) and one in the fit:
 With td_fullscale and the two cases with one antenna's residual zero in the bench
 run td_modes, ``signoff run signoff/che.toml --only coverage,mutants`` caught 27 of
 30 and 18 of 20, with the control survivors 108 and 109 (110 and 111 above). No case
-reaches index 36, or 38 on antenna 1.
+reaches index 36, or 38 on antenna 1. The release run (runs/release_1.0.rst) gave the same:
+27 of 30 and 18 of 20, with survivors 6, 15, 19, 108 and 109.

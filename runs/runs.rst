@@ -90,3 +90,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - unchanged
      - 0
      - 1,048,787 (67,101 cells)
+   * - `Release 1.0 <release_1.0.rst>`_, make signoff at 126f0c8 with --release
+     - che SIGNOFF PASS, che_eco SIGNOFF FAIL (frozen, goals)
+     - +1.135 at 8.9799, +0.844 at 8.68055
+     - 0
+     - +0.113 (fast)
+     - as the closed base
+     - 0
+     - 1,048,787 (67,101 cells)

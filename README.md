@@ -12,22 +12,27 @@ made by timing ECO rounds on the routed base.
 
 ![Routed block](runs/base.png)
 
-The RTL is frozen at 21f6e71. The base is signed off: `make signoff` from a
-clean checkout of 6078bbc with `--record` gave SIGNOFF PASS for `che` (28
-checks passed) and passed every own check ([closed base](runs/base_closure.rst)).
-The 115.2 MHz revision is the routed base unchanged, because it meets 115.2 MHz
-without an edit ([ECO round 0](runs/eco/round_0.rst)). Its sign-off gave
-SIGNOFF OPEN, not PASS: every check passed except the frozen comparison, which
-stops on a database equal to its start, and the three cell-count goals that
-take their figures from it. Those stand in `signoff/pending` as tool items, and
-the project's own comparison stands in. The start utilization misses the
+Release 1.0 is commit 126f0c8. `make signoff` from a clean checkout of it
+with `--release` gave SIGNOFF PASS for the base `che` (29 checks passed) and
+SIGNOFF FAIL for the 115.2 MHz revision `che_eco` (28 passed, frozen and goals
+failed), and passed every own check of both ([release 1.0](runs/release_1.0.rst)).
+The RTL is frozen at 21f6e71.
+
+The base is signed off ([closed base](runs/base_closure.rst)). The 115.2 MHz
+revision is the routed base unchanged, because it meets 115.2 MHz without an
+edit ([ECO round 0](runs/eco/round_0.rst)), and it is not signed off: every
+other check passes, but the frozen comparison stops on a database equal to its
+start, and the three cell-count goals take their figures from it. Those stand
+in `signoff/pending` as tool items, and the project's own comparison stands in
+(0 cells resized, added or moved). The start utilization misses the
 requirement's 56% (59.70%), also listed. The pin order is offered to the joint
 detector's owner and has not been accepted.
 
 ## Targets
 
-Figures from the run of `make signoff` at commit 6078bbc (both revisions, same
-routed database), unless the row names another run.
+Figures from the run of `make signoff` with `--record` at commit 6078bbc (both
+revisions, same routed database), met again by the release run at 126f0c8,
+unless the row names another run.
 
 | Target | Specification | Base, 111.36 MHz | ECO revision, 115.2 MHz | Run |
 |---|---|---|---|---|
@@ -50,7 +55,7 @@ routed database), unless the row names another run.
 | DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | same |
 | Antennas at the block's edge | | diode at each of 147 input ports; stricter deck 0 violations | the same GDS | [closed base](runs/base_closure.rst) |
 | Equivalence | | netlist against RTL proved | round 0 against the frozen netlist proved | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 26 of 30, 18 of 20 | the same | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | [release 1.0](runs/release_1.0.rst) |
 
 The block is larger than the requirement's estimate of about 32,000 cells.
 The trial synthesis and the specification's section Size explain why.

@@ -239,7 +239,7 @@ signoff-eco-run:
 FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$(BUILD)/final.v" \
   "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
   "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
-BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS)
+BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS) antenna-strict
 ECO_STEPS = eco eco-views signoff-eco-run eco-check "check-pin-order PIN_ORDER_DEF=$(ECO)/final.def"
 
 # every step runs, so that one failure does not hide the next

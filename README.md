@@ -101,8 +101,9 @@ Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make eco-views` writes its views. `make signoff` rebuilds both revisions from
 the RTL and runs the sign-off command whole on each, side by side, and the
 project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed on.
-`make paths` reports the worst paths by class and `make antenna-strict` runs
-the stricter antenna deck (about half an hour). Results go to `build/`; each
+`make paths` reports the worst paths by class, and `make antenna-strict` runs
+the stricter antenna deck on the final GDS (about half an hour; `make signoff`
+runs it too). Results go to `build/`; each
 stage is redone only when the content of its inputs changes.
 
 ## Tools

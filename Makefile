@@ -8,6 +8,7 @@ BUILD := build/che
 RTL := $(sort $(wildcard rtl/*.sv))
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -205,6 +206,36 @@ xprop-sim: $(SIM_NETLIST)
 	$(call simulate,build/xprop/netlist.log,xprop_tb,$(CELL_MODELS) $< tests/xprop/xprop_tb.sv) || status=1; \
 	exit $$status
 
+# the bench's runs at LANES = 3, which the sign-off bench can't set; every run reports before any fails
+LANES3 := build/lanes3
+LANES3_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANES3_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANES3_SECONDS ?= 60
+
+$(LANES3)/obj/che_tb: $(CELL_MODELS) $(DESIGN_FILES) tb/che_tb.sv
+	mkdir -p $(LANES3)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DCHE_LANES=3 \
+	  --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(@D) --top-module che_tb -o che_tb \
+	  $(CELL_MODELS) $(DESIGN_FILES) tb/che_tb.sv > $(LANES3)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(LANES3)/build.log | head -20; exit 1; }
+
+lanes3-sim: $(LANES3)/obj/che_tb
+	@$(if $(LANES3_RUNS),,$(error no bench runs in design.json))status=0; \
+	for run in $(LANES3_RUNS); do \
+	  log=$(LANES3)/run.$$(echo $$run | tr -d +).log; \
+	  timeout $(LANES3_SECONDS) $< $$(echo $$run | tr , ' ') +period_ns=$(LANES3_PERIOD) > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -Eq '^ERROR|BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "lanes3-sim: $$run passed $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "lanes3-sim: $$run failed with exit $$code, last line '$$last'"; \
+	    grep -E '^ERROR|BENCH FAIL|%Error|Assertion failed' $$log | head -5; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: lanes3-sim
+
 # continuous integration
 signoff-ci:
 	signoff run signoff/che.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci -j $(THREADS)
@@ -212,7 +243,8 @@ signoff-ci:
 model-test:
 	python3 -m pytest -q model
 
-CI_STEPS := signoff-ci model-test place equivalence early check-floorplan "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def"
+CI_STEPS := signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
+  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def"
 
 # every step runs, so that one failure does not hide the next
 ci:

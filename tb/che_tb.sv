@@ -100,7 +100,12 @@ module che_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // other lane counts than the default only when CHE_LANES is given
+`ifdef CHE_LANES
+  che #(.LANES(`CHE_LANES)) dut (
+`else
   che dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .axil_clk(axil_clk),

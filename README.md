@@ -89,7 +89,9 @@ The test command is
     make ci
 
 It runs the sign-off command on the lock, design, bench, coverage and mutants,
-the model's own tests, synthesis through global placement, the equivalence of
+the model's own tests, every bench run at LANES = 3 (`make lanes3-sim`, which
+the sign-off bench cannot do, as it may not override parameters), synthesis
+through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed DEF,
 `scripts/check_floorplan.py` and the pin order check. `.ci/run` installs what
 it needs and calls it.

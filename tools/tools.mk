@@ -17,10 +17,10 @@ grep -E 'FLOW-040|SEQ-011' $(1)/synth.log
 python3 tools/scan_enable_gates.py $(1)/mapped.v $(1)/che.v
 endef
 
-# $(call layout,SCRIPT,LOG): one stage of the layout, with the period of the repair before the tree
+# $(call layout,SCRIPT,LOG): one stage of the layout, which takes its clock from the flow's settings
 define layout
 mkdir -p $(dir $(2))
-env BUILD_DIR=$(BUILD) CORE_MHZ=$(SYNTH_MHZ) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+env BUILD_DIR=$(BUILD) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -30 $(2); exit 1; }
 endef
 

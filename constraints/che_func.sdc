@@ -1,6 +1,6 @@
 # the core clock is given by its frequency, 111.36 MHz for the base and 115.2 MHz for the
-# second revision, from which both synchronous periods follow. Synthesis and repair up to
-# the clock tree set CORE_MHZ to 115.2, so that the second revision needs only timing ECOs.
+# second revision, from which both synchronous periods follow. Synthesis sets CORE_MHZ to
+# 115.2, so that the second revision needs only timing ECOs on the base's layout.
 set core_mhz 111.36
 if {[info exists ::env(CORE_MHZ)]} {
   set core_mhz $::env(CORE_MHZ)

@@ -234,3 +234,12 @@ foreach scene $scenes {
 }
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+
+# setup at both revisions of core_clk
+foreach target [list $core_clock_mhz $revision_clock_mhz] {
+  set ::env(CORE_MHZ) $target
+  source $sdc_file
+  puts "cts: core_clk $target MHz"
+  report_checks -path_delay max -scenes slow -format slack_only
+  report_tns
+}

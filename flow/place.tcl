@@ -6,7 +6,6 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 
-# repair aims at the faster clock of the second revision
 set ::env(CORE_MHZ) $core_clock_mhz
 read_sdc $sdc_file
 set period [get_property [get_clocks core_clk] period]
@@ -29,6 +28,116 @@ global_placement -density $place_density -skip_routability
 scan_stitch
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# constants at their loads
+# Synthesis drives every constant from one tie cell through a buffer tree, which repair
+# would grow further. The trees are taken out, and the loads are split by location into
+# groups within the kit's fanout limit and a short reach, each with a tie cell of its own
+# at its centre. The new nets are kept out of repair.
+proc load_groups {loads limit reach} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $reach} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {$limit * ((([llength $loads] + $limit - 1) / $limit + 1) / 2)}]
+  if {$cut >= [llength $loads]} {
+    set cut [expr {[llength $loads] / 2}]
+  }
+  return [concat [load_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $reach] \
+    [load_groups [lrange $sorted $cut end] $limit $reach]]
+}
+
+set tie_fanout 8
+set tie_block [ord::get_db_block]
+set tie_dbu [$tie_block getDbUnitsPerMicron]
+set tie_reach [expr {int($constant_net_reach_placed * $tie_dbu)}]
+set tie_cells [dict create 1 $tie_high_cell 0 $tie_low_cell]
+set constant_loads [dict create 0 {} 1 {}]
+set old_ties {}
+set old_drivers {}
+foreach tie [$tie_block getInsts] {
+  set value [expr {[[$tie getMaster] getName] eq [lindex $tie_high_cell 0]}]
+  if {!$value && [[$tie getMaster] getName] ne [lindex $tie_low_cell 0]} {
+    continue
+  }
+  lappend old_ties $tie
+  set queue [list $tie $value]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue driver value]
+    foreach output [$driver getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        dict lappend constant_loads $value [list $bterm [$box xCenter] [$box yCenter]]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$load getMaster] getName] -> kind]} {
+          lappend old_drivers $load
+          lappend queue $load [expr {$kind eq "inv" ? !$value : $value}]
+        } else {
+          set box [$iterm getBBox]
+          dict lappend constant_loads $value [list $iterm [$box xCenter] [$box yCenter]]
+        }
+      }
+    }
+  }
+}
+foreach inst [concat $old_drivers $old_ties] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        $other disconnect
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+set tie_nets {}
+dict for {value loads} $constant_loads {
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [dict get $tie_cells $value] tie_name tie_pin
+  set tie_master [[ord::get_db] findMaster $tie_name]
+  foreach group [load_groups $loads $tie_fanout $tie_reach] {
+    set index [llength $tie_nets]
+    set tie [odb::dbInst_create $tie_block $tie_master tie_${value}_$index]
+    set net [odb::dbNet_create $tie_block constant_${value}_$index]
+    [$tie findITerm $tie_pin] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign $load term load_x load_y
+      $term connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    lappend tie_nets [$net getName]
+  }
+}
+if {[llength $tie_nets] > 0} {
+  set_dont_touch [get_nets $tie_nets]
+}
+puts "place: [llength $old_ties] tie cells and [llength $old_drivers] buffers behind them replaced by\
+  [llength $tie_nets] tie cells beside their loads"
 
 # repair
 estimate_parasitics -placement
@@ -92,7 +201,7 @@ write_verilog $build_dir/placed.v
 # report at both clocks, in functional mode
 estimate_parasitics -placement
 report_design_area
-foreach target [list $core_clock_mhz $signoff_core_clock_mhz] {
+foreach target [list $core_clock_mhz $revision_clock_mhz] {
   set ::env(CORE_MHZ) $target
   read_sdc $sdc_file
   puts "place: core_clk $target MHz"

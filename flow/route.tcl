@@ -205,7 +205,7 @@ write_spef $build_dir/final.spef
 foreach scene $scenes {
   read_spef -corner $scene $build_dir/final.spef
 }
-foreach target [list $core_clock_mhz $signoff_core_clock_mhz] {
+foreach target [list $core_clock_mhz $revision_clock_mhz] {
   set ::env(CORE_MHZ) $target
   source $sdc_file
   puts "route: core_clk $target MHz"

@@ -39,8 +39,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 # floorplan
 set start_utilization 0.56
 set aspect_ratio 1.6
-# outline fixed at RTL freeze, from 56% start utilization at 1.6:1
-set core_size {1980.00 1236.06}
+# outline fixed at the RTL freeze of 21f6e71, from 56% start utilization at 1.6:1
+set core_size {2020.80 1262.52}
 set core_margin {4.80 7.56}
 set site CoreSite
 set site_width 0.48
@@ -121,13 +121,17 @@ set scan_twins {
 }
 set lockup_latch sg13g2_dllrq_1
 set tie_high_cell {sg13g2_tiehi L_HI}
+set tie_low_cell {sg13g2_tielo L_LO}
+# half perimeter of the loads of one tie cell, in um
+set constant_net_reach_placed 60
 set scan_out_gate {sg13g2_and2_1 A B X}
 set sync_flops {*sync.sync_stage* *reset*.reset_stage*}
 
 # place
 set place_density 0.62
-set core_clock_mhz 115.2
-set signoff_core_clock_mhz 111.36
+# the base is repaired at its own clock and reported at the second revision's too
+set core_clock_mhz 111.36
+set revision_clock_mhz 115.2
 set core_clock_period [expr {round(2e7 / $core_clock_mhz) / 2e4}]
 
 # clock tree

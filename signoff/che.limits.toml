@@ -74,9 +74,9 @@ load_ff = 20.0
 figure = "bench_slot_cycles"
 max = 34000
 
-# outline fixed at RTL freeze: 56% start utilization at 1.6:1 gives a die of
-# 1,989.60 x 1,251.18 um
+# outline fixed at the RTL freeze of 21f6e71: 56% start utilization at 1.6:1
+# gives a core of 2,020.80 x 1,262.52 um inside a die of 2,030.40 x 1,277.64 um
 [[goal]]
 figure = "die_area_um2"
-min = 2489300
-max = 2489400
+min = 2594000
+max = 2594250

@@ -297,6 +297,13 @@ def build_cases(tables):
     beats = [model.pack_beat((-32768, -32768), (rng.choice(levels), rng.choice(levels))) for _ in range(160)]
     add("td_fullscale", config(code_select=2, offset=16, shift=6, threshold=NO_TAPS), beats)
 
+    # the same on antenna 1, while antenna 0 holds levels of +-20000, whose R(0) of 2 * 128 * 20000^2
+    # lies in [2^36, 2^37) for every draw
+    rng = random.Random(127)
+    levels = (20000, -20000)
+    beats = [model.pack_beat((rng.choice(levels), rng.choice(levels)), (-32768, -32768)) for _ in range(150)]
+    add("td_fullscale_ant1", config(code_select=3, offset=8, shift=6, threshold=NO_TAPS), beats)
+
     # large samples at shift 0 saturate y16, the taps and the residual
     rng = random.Random(123)
     channels = [random_channel(rng, 3, 10), random_channel(rng, 2, 4)]

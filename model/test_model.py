@@ -177,6 +177,16 @@ def test_td_fullscale_reaches_largest_lag(slots):
     assert result["z"] == [24, 23]
 
 
+def test_td_fullscale_ant1_reaches_indices_36_and_38(slots):
+    _, result = slots["td_fullscale_ant1"]
+    assert all(tap == (0, 0) for taps in result["h"] for tap in taps)
+    assert result["R"][0][0] == (2 * 128 * 20000 ** 2, 0)
+    assert result["R"][1][0] == (2 ** 38, 0)
+    # the index of the top bit of R(0), z + 14
+    assert [lags[0][0].bit_length() - 1 for lags in result["R"]] == [36, 38]
+    assert result["z"] == [22, 24]
+
+
 def test_td_noisy_recovers_channel(slots):
     for case, result in active(slots, model.TD):
         if case["snr_db"] is None or case["name"] == "td_saturate":

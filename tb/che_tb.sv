@@ -1096,7 +1096,8 @@ module che_tb;
 
   // TD modes, settings written during a slot, mode change with a record pending
   task automatic test_td_modes();
-    int shift5, shift6, threshold, offset0, offset128, gsm_next, gsm_pending, gsm_after, fullscale;
+    int shift5, shift6, threshold, offset0, offset128, gsm_next, gsm_pending, gsm_after;
+    int fullscale [2];
     int code [4];
     int zero [2];
     logic [31:0] status;
@@ -1110,7 +1111,8 @@ module che_tb;
     case_index("gsm_tsc1", gsm_next);
     case_index("gsm_tsc2", gsm_pending);
     case_index("gsm_tsc5", gsm_after);
-    case_index("td_fullscale", fullscale);
+    case_index("td_fullscale", fullscale[0]);
+    case_index("td_fullscale_ant1", fullscale[1]);
     for (int k = 0; k < 4; k++) case_index($sformatf("td_code%0d", k), code[k]);
     for (int k = 0; k < 2; k++) case_index($sformatf("td_zero_ant%0d", k), zero[k]);
     load_common();
@@ -1133,11 +1135,12 @@ module che_tb;
     run_slot(threshold);
     for (int k = 1; k < 4; k++) run_slot(code[k]);
 
-    // R(0) = 0 on antenna 1, then on antenna 0, then the largest R(0)
+    // R(0) = 0 on antenna 1, then on antenna 0, then the largest R(0) on antenna 0, then on antenna 1
     run_slot(zero[1]);
     run_slot(zero[0]);
-    run_slot(fullscale);
-    wait_records(11 * TD_SLOT_TIMEOUT);
+    run_slot(fullscale[0]);
+    run_slot(fullscale[1]);
+    wait_records(12 * TD_SLOT_TIMEOUT);
 
     // GSM settings written while a TD record waits for the output
     ready_mode = READY_HOLD;
@@ -1163,7 +1166,7 @@ module che_tb;
 
     wait_quiet(1000);
     check_register(ADDR_STALLS, 32'(stalls), 32'hFFFF, "STALLS");
-    check_register(ADDR_SLOTS_DONE, 32'd16, 32'hFFFF, "SLOTS_DONE");
+    check_register(ADDR_SLOTS_DONE, 32'd17, 32'hFFFF, "SLOTS_DONE");
     check_drops(0, 0, 0);
   endtask
 

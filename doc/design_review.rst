@@ -116,8 +116,8 @@ did not bring the block down to the requirement's estimate of about
        keep-outs the placer saw 62%, with 40 um 71%.
      - serious
      - Start utilization counts the core area left after the macros and
-       their 20 um keep-outs, which gives a core of 1,980.00 by 1,236.06 um
-       at 56.09%.
+       their 20 um keep-outs, which gives the frozen RTL a core of 2,020.80
+       by 1,262.52 um at 56.05%.
      - scripts/check_floorplan.py (start utilization, aspect ratio,
        keep-outs)
    * - R11
@@ -125,13 +125,20 @@ did not bring the block down to the requirement's estimate of about
        0 and 0.29 ns of slack. At 8.68 ns about 320 accumulator endpoints
        fail, more than the 2% of instances that one ECO round may resize.
      - serious
-     - Synthesis and timing repair up to the clock tree work against
-       8.68 ns, and the routed base is closed and signed off at
-       111.36 MHz.
-     - the placement run (runs/placement.rst) and the routed base
-       (runs/route.rst), core_clk setup +0.88 ns at 8.6806 ns and +1.17 ns
-       at 8.9799 ns after routing at the slow corner. The ECO rounds have no
-       run record yet.
+     - Synthesis works against 8.68 ns, and the routed base is closed and
+       signed off at 111.36 MHz. Placement, the clock tree and routing
+       repair at 111.36 MHz instead of 115.2 MHz and report both clocks.
+       With repair at 115.2 MHz in every layout stage the base met
+       115.2 MHz with 0.84 ns to spare (ECO round 0), so the second
+       revision had nothing to change and was no database of its own. The
+       requirement closes the base at 111.36 MHz and makes the raise by ECO
+       rounds on its routed database.
+     - setup at both clocks after placement, after the clock tree and after
+       routing in the run record of the closed base
+       (runs/base_closure.rst), and the records of the ECO rounds
+       (runs/eco). The flow's reports give core_clk setup of +1.06 ns at
+       111.36 MHz and +0.77 ns at 115.2 MHz after routing (flow
+       extraction, slow corner).
    * - R12
      - Clock gates that synthesis infers map to sg13g2_lgcp_1, which has no
        test pin. In shift a gate whose enable is 0 stops its flops and
@@ -196,15 +203,16 @@ did not bring the block down to the requirement's estimate of about
        comes later than 120 cycles (it failed every run of the previous
        RTL, runs/rtl_freeze.rst)
    * - F2
-     - The second datapath adds 2,916 cells and 433 flops on the outline
-       fixed at the first freeze, so the start utilization is 59.70%
+     - The second datapath adds 2,916 cells and 433 flops, so on the
+       outline fixed at the first freeze the start utilization was 59.70%
        against the requirement's 56%.
      - serious
-     - None in the design: the outline is held by the locked die-area
-       goal, and sharing the arithmetic between the antennas one step
-       apart would put the last write at exactly 120 cycles. The miss is
-       listed and needs the customer's acceptance.
-     - scripts/check_floorplan.py, listed in signoff/pending
+     - The outline is fixed again at the freeze of 21f6e71 from its
+       951,105 um2 of cells with scan flops, a core of 2,020.80 by
+       1,262.52 um inside a die of 2,030.40 by 1,277.64 um (2,594,120 um2),
+       which the locked die-area goal holds. The start utilization is
+       56.05%.
+     - scripts/check_floorplan.py (start utilization, 56% within 1 point)
    * - F3
      - The specification gave an order's limit as 30 cycles. Normalization,
        store and write take 20 cycles, so an order of 30 cycles would put
@@ -214,7 +222,7 @@ did not bring the block down to the requirement's estimate of about
      - the assertion in che_fit
    * - F4
      - The specification placed the Levinson-Durbin unit between OUT0 and
-       OUT1. That pocket holds about 141,000 um2, too little for 6,027
+       OUT1. That pocket holds about 147,000 um2, too little for 6,027
        cells, and the unit is placed between the island and OUT1.
      - minor
      - The specification describes the placement as built. The paths from

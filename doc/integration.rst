@@ -84,7 +84,7 @@ and PINV, each group centred in its span and at least 10 um from the macros
 that bound it.
 
 The west edge carries 70 pins, the east edge 36 and the south edge 130. No
-pin is on the north edge. The die is 1,989.60 by 1,251.18 um. Section Pin
+pin is on the north edge. The die is 2,030.40 by 1,277.64 um. Section Pin
 order gives every pin with its place.
 
 .. include:: pin_order.rst
@@ -93,13 +93,12 @@ Power
 =====
 
 VDD and VSS are TopMetal1 straps, 4.0 um wide, that cross the whole core from
-y = 7.34 um to 1,243.84 um. Each net has a strap every 59.04 um, VSS at
-x = 19.56 + 59.04 k um (34 straps) and VDD at x = 49.08 + 59.04 k um (33
-straps). Coordinates here are the block's own, from the lower left corner of
-its outline. The straps are joined to the Metal1 rails of every row and to the
-Metal5 stripes over the SRAMs. The block has no power ring and no shape on
-TopMetal2, and its abstract blocks Metal1 to TopMetal1 over the whole outline,
-apart from the pins.
+y = 7.34 um to 1,270.30 um. Each net has 34 straps, one every 59.04 um, VSS
+at x = 19.56 + 59.04 k um and VDD at x = 49.08 + 59.04 k um. Coordinates here
+are the block's own, from the lower left corner of its outline. The straps
+are joined to the Metal1 rails of every row and to the Metal5 stripes over the
+SRAMs. The block has no power ring and no shape on TopMetal2, and its abstract
+blocks Metal1 to TopMetal1 over the whole outline, apart from the pins.
 
 The top level must feed the straps from TopMetal2 as the table gives.
 
@@ -114,10 +113,11 @@ The top level must feed the straps from TopMetal2 as the table gives.
    * - Width
      - 10.0 um
    * - Centre lines
-     - VDD at y = 60 + 120 k um and VSS at y = 120 + 120 k um, for k = 0 to 9
+     - VDD at y = 60 + 120 k um for k = 0 to 10 and VSS at y = 120 + 120 k um
+       for k = 0 to 9
    * - Vias
      - an array of TopVia2 cuts at every crossing with a TopMetal1 strap of
-       the same net (330 on VDD, 340 on VSS), two cuts across the TopMetal1
+       the same net (374 on VDD, 340 on VSS), two cuts across the TopMetal1
        strap by five along the TopMetal2 strap, 0.9 um at a 1.96 um pitch
 
 This feed puts a via array on every TopMetal1 strap each 120 um and takes a
@@ -129,23 +129,6 @@ block's figure assumes exactly the feed above, with each crossing an ideal
 source on TopMetal1. Fewer straps, other centre lines or fewer cuts call for a
 new analysis. The drop in the top's grid and in the TopVia2 arrays adds to the
 block's figure and must come out of the chip's budget separately.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - At the workload's 35.0 mW (typical corner)
-     - VDD
-     - VSS
-   * - Static IR drop within the block
-     - 0.33 mV (0.027%)
-     - 0.30 mV (0.025%)
-   * - Current of the busiest crossing
-     - 0.27 mA
-     - 0.25 mA
-   * - Current into the block from the busiest TopMetal2 strap
-     - 4.0 mA
-     - 4.3 mA
 
 Antennas
 ========

@@ -38,9 +38,10 @@ reset.
 A second revision runs core_clk at 115.2 MHz (8.6806 ns). It is made from the
 routed base by timing ECO rounds, with the RTL, netlist function, outline,
 pins, macros, power grid and clock tree frozen. The RTL is therefore pipelined
-for 8.68 ns, and synthesis and timing repair up to the clock tree work against
-8.68 ns, so that the rounds only absorb what routing and extraction change.
-The base is closed and signed off at 8.9799 ns.
+for 8.68 ns, and synthesis works against 8.68 ns. Placement, the clock tree and
+routing repair the base at its own clock and report setup at both clocks, and
+the raise to 115.2 MHz is made by the rounds on the routed base. The base is
+closed and signed off at 8.9799 ns.
 
 The top-level parameter ``LANES`` (2 or 3, default 2) sets the number of
 lanes. The block is built with LANES = 2, because LANES = 3 lies further from
@@ -762,9 +763,10 @@ Clocks and crossings
 
 Setup is timed at slow_1p08V_125C, and hold at slow_1p08V_125C and
 fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets. The
-constraints take the core_clk period from CORE_PERIOD, which is 8.6806 ns for
-synthesis and placement and 8.9799 ns at sign-off, and axil_clk follows at
-twice the period.
+constraints take core_clk as a frequency from CORE_MHZ, and axil_clk follows
+at twice the period. Synthesis sets it to 115.2 MHz. The layout stages and the
+sign-off of the base keep the default of 111.36 MHz, and the ECO rounds and
+their sign-off set 115.2 MHz.
 
 core_clk and axil_clk
 ---------------------
@@ -990,10 +992,11 @@ Outline
 Start utilization is the standard-cell area of the synthesized netlist with
 scan flops, over the core area left after the macros and their keep-outs.
 The keep-out is 20 um around each macro, none along a core edge, and
-overlapping keep-outs count once. The floorplan step derives the core from
-the netlist. The core area is the cell area over 0.56 plus the area of the
-macros and keep-outs, at 1.6:1, with the width on the 0.48 um site grid and
-the height on the 3.78 um row grid.
+overlapping keep-outs count once. The core area is the cell area over 0.56
+plus the area of the macros and keep-outs, at 1.6:1, with the width on the
+0.48 um site grid and the height on the 3.78 um row grid. The flow's settings
+fix the outline, and the floorplan step reports the start utilization that the
+netlist gives on it.
 
 .. list-table::
    :header-rows: 1
@@ -1001,37 +1004,30 @@ the height on the 3.78 um row grid.
 
    * - Figure
      - Value
-   * - Standard cells with scan flops, LANES = 2
-     - 893,510 um²
+   * - Standard cells with scan flops, frozen RTL at LANES = 2
+     - 951,105 um²
    * - Macro area (LEF sizes)
      - 714,877 um²
    * - Keep-outs for the arrangement below, outside the macros
      - 139,446 um²
-   * - Core for 56% at 1.6:1 (893,510 / 0.56 + 854,323)
-     - 2,449,877 um², 1,979.8 by 1,237.4 um
+   * - Macros and keep-outs (floorplan step)
+     - 854,324 um²
+   * - Core for 56% at 1.6:1 (951,105 / 0.56 + 854,324)
+     - 2,552,726 um², 2,021.0 by 1,263.1 um
    * - Core on the site and row grids
-     - 1,980.00 by 1,236.06 um (327 rows), ratio 1.602
+     - 2,020.80 by 1,262.52 um (4,210 sites, 334 rows), ratio 1.6006
    * - Core area left by macros and keep-outs
-     - 1,593,075 um²
-   * - Start utilization (893,510 um² of cells with scan flops)
-     - 56.09%
-   * - Start utilization of the frozen RTL (951,105 um² of cells with
-       scan flops), on the same outline
-     - 59.70%
+     - 1,696,977 um²
+   * - Start utilization
+     - 56.05%
    * - Die, with a core margin of 4.80 um in x and 7.56 um in y
-     - 1,989.60 by 1,251.18 um (2.49 mm²)
-   * - Cells and macros over the core after placement (sign-off
-       utilisation_pct)
-     - 1,648,158 um², 67%
+     - 2,030.40 by 1,277.64 um (2,594,120 um²)
 
-The sign-off figure counts the macros, so the floorplan check
-(scripts/check_floorplan.py) measures the start utilization. The first
-placement run (runs/placement.rst) ends global placement on this outline with
-an overflow of 0.099. The block has no
-power ring, and its pins sit on the die edge. The outline was fixed at the
-first RTL freeze. The fit of both antennas side by side came after it and
-raised the start utilization to 59.70%, which is listed as a miss
-(runs/rtl_freeze.rst).
+The sign-off utilization (utilisation_pct) counts the macros as well, so the
+floorplan check (scripts/check_floorplan.py) measures the start utilization.
+The block has no power ring, and its pins sit on the die edge. The outline was
+fixed at the first RTL freeze and fixed again at the freeze of 21f6e71, which
+fits both antennas side by side (runs/rtl_freeze.rst).
 
 Macro placement
 ---------------
@@ -1093,14 +1089,14 @@ The places follow these rules:
 - The keep-outs are cut rows and placement blockages. The PDK has no well-tap
   or end-cap cell.
 
-The north row is 1,518.77 um of macros, which leaves two gaps of 230.1 um.
-The south row is 1,469.97 um, and the 509 um gap between CAP1 and PINV holds
+The north row is 1,518.77 um of macros, which leaves two gaps of 251.0 um.
+The south row is 1,469.97 um, and the 550.8 um gap between CAP1 and PINV holds
 the 130 south pins, which need 310 um at a 2.4 um pitch.
 
 The antenna 0 lanes fill the channel between the north row and the island,
 and the antenna 1 lanes the channel below it. The island is 239.56 um tall,
-so the height left for the two channels is 1,236.06 - 2 x 219.77 - 239.56 -
-4 x 20 = 476.96 um, and each is 238.5 um (63 rows) where it is narrowest,
+so the height left for the two channels is 1,262.52 - 2 x 219.77 - 239.56 -
+4 x 20 = 503.42 um, and each is 251.7 um (66 rows) where it is narrowest,
 between CAP0 or CAP1 and the island. The north channel is 28.4 um taller
 under GRAM.
 
@@ -1115,7 +1111,7 @@ The register bank and the sequencer sit above the south pin gap.
 
 The south row sets the narrowest outline that this arrangement allows.
 CAP1, PINV, the 310 um of pins and 10 um of clearance at each end of them
-give about 1,800 um, so the core could narrow by about 180 um before the
+give about 1,800 um, so the core could narrow by about 220 um before the
 arrangement must change.
 
 Power grid

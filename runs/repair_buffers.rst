@@ -135,3 +135,13 @@ The tie-high tree and the scan_en tree stand as they are. A fanout of 8 needs
 about 1,130 cells for the scan_en pins against 1,610, and a constant could be
 served by more tie cells instead of buffers. Neither was tried. Each variant
 above is a single run.
+
+The constant trees were replaced later, in the placement stage
+(``flow/place.tcl``, section constants at their loads). Synthesis drives the
+flops' reset pins from one tie cell through a buffer tree, which repair had
+grown to 1,274 tie cells and 1,126 buffers and inverters (17,337 um2) in the
+release 1.0 layout. Placement now takes the trees out and gives every group
+of loads a tie cell of its own beside it, each within the fanout limit of 8
+and 60 um (half perimeter) of its loads. The flow's reports on the base at
+the outline of the frozen RTL give 1,671 tie cells and no buffers on the
+constants (12,127 um2). The scan_en tree stands as it is.

@@ -61,3 +61,13 @@ definition at 1.6:1, 893,510 um2 of standard cells with scan flops over the
 RTL has 951,105 um2 of standard cells on that area, 59.70%
 (``scripts/check_floorplan.py`` on the routed DEF). The miss stands in
 ``signoff/pending`` under ``floorplan-start-utilization``.
+
+The outline was then fixed again for this freeze, by the same rule on its
+951,105 um2 of standard cells with scan flops: a core of 2,020.80 by
+1,262.52 um (4,210 sites of 0.48 um, 334 rows of 3.78 um, ratio 1.6006) inside
+a die of 2,030.40 by 1,277.64 um, 2,594,120 um2, which the locked die-area
+goal now holds (2,594,000 to 2,594,250 um2). The macros and their keep-outs
+take 854,324 um2 of the core, and the floorplan stage reads 56.05%. That
+closes the 59.70% miss, and its entry has left ``signoff/pending``. The run
+record of the base at this outline, `Closed base <base_closure.rst>`_, holds
+its figures.

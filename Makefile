@@ -1,7 +1,7 @@
 LANES ?= 2
 THREADS ?= 4
 
-# synthesis and timing repair up to the clock tree work against the 115.2 MHz revision
+# synthesis works against the 115.2 MHz revision, the layout stages against the base's clock
 SYNTH_MHZ := 115.2
 
 BUILD := build/che
@@ -21,7 +21,7 @@ EQUIV_NETLIST ?= $(BUILD)/placed.v
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths antenna-strict \
+.PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths antenna-strict antenna-probe \
   scan-sim xprop-sim signoff-ci \
   signoff-run signoff-eco-run signoff-base signoff-eco signoff model-test ci clean FORCE
 .DELETE_ON_ERROR:
@@ -184,6 +184,11 @@ $(PATHS_DIR)/%/setup.rst: $(BUILD)/final.def $(BUILD)/final.v $(SIGNOFF_OUT)/rep
 antenna-strict: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/antenna_strict.py --gds $< --top che --work $(BUILD)/antenna_strict --threads 1
 
+# the same deck with a 1,000 um wire out of each input pin, as long as the top's wire into a
+# port may be; also about half an hour on one thread
+antenna-probe: $(BUILD)/final.gds $(BUILD)/final.def
+	$(PYTHON_EXE) scripts/antenna_probe.py --gds $< --def $(BUILD)/final.def --top che --work $(BUILD)/antenna_probe --threads 1
+
 # own simulations from X, on the kit's cell and SRAM models
 SIM_NETLIST ?= $(BUILD)/placed.v
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -264,14 +269,15 @@ SIGNOFF_JOBS ?= 8
 signoff-run:
 	signoff run signoff/che.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# the 115.2 MHz revision from the routed base, with its own sign-off
+# the 115.2 MHz revision from the routed base, with its own sign-off; the last round is
+# judged against the database that it began from
 signoff-eco-run:
-	signoff run signoff/che_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/che_eco.toml -j $(SIGNOFF_JOBS) -D start=$(ECO_LAST_START) $(SIGNOFF_FLAGS)
 
 FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$(BUILD)/final.v" \
   "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
   "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
-BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS) antenna-strict
+BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS) antenna-strict antenna-probe
 ECO_STEPS = eco eco-views signoff-eco-run eco-check "check-pin-order PIN_ORDER_DEF=$(ECO)/final.def"
 
 # every step runs, so that one failure does not hide the next
@@ -310,6 +316,7 @@ ECO_DIGESTS := $(ECO)/digests
 ECO_INPUTS := flow/eco.tcl flow/settings.tcl constraints/che_func.sdc constraints/che_shift.sdc
 ECO_CORE_MHZ := 115.2
 eco_starts := $(BUILD) $(addprefix $(ECO)/round_,$(ECO_ROUNDS))
+ECO_LAST_START := $(word $(words $(ECO_ROUNDS)),$(eco_starts))/final.def
 
 # $(call eco_round,ROUND,START_DIR)
 define eco_round

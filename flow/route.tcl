@@ -79,32 +79,54 @@ foreach inst [$block getInsts] {
 puts "route: $diodes diodes at the SRAMs"
 
 # diodes at the input ports, whose long wires at the top the block's abstract hides just
-# as well: one beside the gate nearest each input pin, clocks and resets included
+# as well: one for each input with a gate behind it, clocks and resets included. Each is
+# fixed on the free site nearest its pin, across the pin's track, so that the router joins
+# it on the pin's own layer before it reaches a gate. A diode beside the gate was often
+# joined one metal higher, and the stricter antenna deck does not count it there.
 set sram_diodes $diodes
 set unprotected {}
+set diode_access [[$diode_master findMTerm $diode_pin] getBBox]
+set taken {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set pin [$bterm getBBox]
-  set first {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-    if {$first eq "" || $distance < [lindex $first 0]} {
-      set first [list $distance [$box xCenter] [$box yCenter]]
-    }
-  }
-  if {$first eq ""} {
+  if {![llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]} {
     lappend unprotected [$bterm getName]
     continue
   }
-  lassign $first distance x y
+  set pin [$bterm getBBox]
+  set spots {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pitch [$row getSpacing]
+    set span [expr {([$box xMax] - [$box xMin] - [$diode_master getWidth]) / $pitch}]
+    set column [expr {round(double([$pin xCenter] - [$diode_access xCenter] - [$box xMin]) / $pitch)}]
+    set column [expr {min(max($column, 0), $span)}]
+    set x [expr {[$box xMin] + $column * $pitch}]
+    set distance [expr {abs($x + [$diode_access xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    lappend spots [list $distance $x [$box yMin] [$row getOrient]]
+  }
+  foreach spot [lsort -real -index 0 $spots] {
+    lassign $spot distance x y orient
+    set free 1
+    foreach other $taken {
+      lassign $other x1 y1
+      if {abs($x - $x1) < [$diode_master getWidth] && $y == $y1} {
+        set free 0
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  lappend taken [list $x $y]
   add_diode port_diode $net $x $y
+  set diode [$block findInst port_diode_[expr {$diodes - 1}]]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus FIRM
 }
 puts "route: [expr {$diodes - $sram_diodes}] diodes at the input ports"
 if {[llength $unprotected] > 0} {

@@ -78,13 +78,13 @@ max = 34000
 # the base's outline, unchanged
 [[goal]]
 figure = "die_area_um2"
-min = 2489300
-max = 2489400
+min = 2594000
+max = 2594250
 
-# per round: 2% of the base's 67,004 instances (fill aside) resized, 400 cells added, 1,000 moved
+# per round: 2% of the base's 66,282 instances (fill aside) resized, 400 cells added, 1,000 moved
 [[goal]]
 figure = "cells_resized"
-max = 1340
+max = 1325
 
 [[goal]]
 figure = "cells_added"

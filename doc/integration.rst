@@ -135,21 +135,20 @@ Antennas
 
 The block's abstract carries no antenna values, so the top's antenna check
 cannot see the gates behind the block's input pins. Inside the block an
-sg13g2_antennanp diode sits beside the first gate of each of the 147 input
-ports that have one, clocks and resets included. The unread bits
-s_axil_awaddr[1:0] and s_axil_araddr[1:0] have no gate and no diode.
+sg13g2_antennanp diode is fixed on the free row site nearest each of the 147
+input pins that have a gate behind them, clocks and resets included, with its
+pin across the pin's track. The router then joins the diode on the pin's own
+layer before it reaches a gate. The unread bits s_axil_awaddr[1:0] and
+s_axil_araddr[1:0] have no gate and no diode.
 
 A diode protects a gate only where the router joins the two at or below the
-layer of the top's wire, which the block cannot promise for every pin. The
-block alone passes the PDK's antenna deck made stricter
-(``scripts/antenna_strict.py``). With a 1,000 um Metal2 or Metal3 wire added
-on every input pin, the same deck flags the input buffers of s_axil_awaddr[10],
-s_axil_awaddr[4], s_axil_wdata[28] and s_axil_wdata[11] (ratios 1,124 to
-1,904 against 200), whose pins reach the buffer on Metal2 while the diode is
-joined through Metal3. The top must therefore place its own
-sg13g2_antennanp beside each input pin of the block, and beside each of its
-own gates that a block output drives, before global routing, and check its GDS
-with the stricter deck. A ratio up to 220 against the limit of 200 may stand.
+layer of the top's wire. The block passes the PDK's antenna deck made stricter
+(``scripts/antenna_strict.py``), alone and with a 1,000 um wire added on the
+layer of every input pin (``scripts/antenna_probe.py``), which stands for the
+top's wire into the port. Both run in ``make signoff``. The top must still
+place an sg13g2_antennanp beside each of its own gates that a block output
+drives, before global routing, and check its GDS with the stricter deck. A
+ratio up to 220 against the limit of 200 may stand.
 
 Scan
 ====

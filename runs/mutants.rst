@@ -68,3 +68,23 @@ run td_modes, ``signoff run signoff/che.toml --only coverage,mutants`` caught 27
 30 and 18 of 20, with the control survivors 108 and 109 (110 and 111 above). No case
 reaches index 36, or 38 on antenna 1. The release run (runs/release_1.0.rst) gave the same:
 27 of 30 and 18 of 20, with survivors 6, 15, 19, 108 and 109.
+
+Normalization indices
+=====================
+
+The index is the position of the top set bit of R(0) (bits 0 to 38), taken per
+antenna in ``che_levinson.sv``. Index 36 needs 2^36 <= R(0) < 2^37 and index 38
+needs R(0) = 2^38, which only a TD-SCDMA window of full-scale samples with every
+tap removed reaches (a GSM window stays below 2^36). The case td_fullscale_ant1,
+run in td_modes after td_fullscale, holds antenna 0 at levels of +-20000 (R(0) =
+102,400,000,000, index 36) and antenna 1 at full scale (R(0) = 2^38, index 38). A
+model test asserts both indices, and a probe bound into the unit in a bench build
+printed them from the RTL.
+
+Bit 3 of the index constant was inverted by hand in a copy of the unit for index
+36 of antenna 0 and index 38 of antenna 1. The td_modes run failed on both, on
+records of td_fullscale_ant1; without the new case both passed. The sign-off draw
+has no mutant on either index, so its figures stay 27 of 30 and 18 of 20 with the
+survivors 6, 15, 19, 108 and 109. Other indices are still reached by no case:
+17, 18, 25 to 27, 30, 31, 33, 35 and 37 on antenna 0, and 0 to 11, 15, 16 and 36
+on antenna 1. No drawn mutant lies on them, but a different draw could.

@@ -23,7 +23,7 @@ include tools/tools.mk
 
 .PHONY: synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths antenna-strict antenna-probe \
   scan-sim xprop-sim signoff-ci \
-  signoff-run signoff-eco-run signoff-base signoff-eco signoff model-test ci clean FORCE
+  signoff-run signoff-eco-run signoff-base signoff-eco signoff-antennas signoff model-test ci clean FORCE
 .DELETE_ON_ERROR:
 
 # stage inputs by content: a digest file changes only when the content of its inputs does, so a
@@ -277,7 +277,7 @@ signoff-eco-run:
 FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$(BUILD)/final.v" \
   "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
   "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
-BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS) antenna-strict antenna-probe
+BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS)
 ECO_STEPS = eco eco-views signoff-eco-run eco-check "check-pin-order PIN_ORDER_DEF=$(ECO)/final.def"
 
 # every step runs, so that one failure does not hide the next
@@ -299,9 +299,13 @@ signoff-eco:
 	$(call run_steps,$(ECO_STEPS))
 
 # both revisions from the routed base, their sign-off runs side by side
+signoff-antennas:
+	$(call run_steps,antenna-strict antenna-probe)
+
+# both antenna decks take half an hour on one thread each, so they run beside the sign-off runs
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco signoff-antennas
 
 clean:
 	rm -rf $(BUILD)

@@ -130,6 +130,12 @@ source on TopMetal1. Fewer straps, other centre lines or fewer cuts call for a
 new analysis. The drop in the top's grid and in the TopVia2 arrays adds to the
 block's figure and must come out of the chip's budget separately.
 
+With that feed, the sign-off run of the closed base (runs/base_closure.rst) gives a
+drop of 0.42 mV (0.035%) at 35.9 mW. The 374 VDD crossings carry 29.9 mA, at most
+0.26 mA each, and the 340 VSS crossings at most 0.25 mA each (``make
+current-density``); the most loaded grid segment, a Metal1 rail, is at 0.19 of its
+current limit.
+
 Antennas
 ========
 

@@ -2,6 +2,184 @@
 Closed base
 =================
 
+The base at 111.36 MHz on the outline fixed again for the RTL freeze of 21f6e71. This
+record covers the run of ``make signoff`` from a clean checkout of commit 5d73c4a,
+with ``--record``, which rebuilt both revisions from the RTL and gave::
+
+  SIGNOFF PASS che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN che_eco (not signed off): 28 passed; open: frozen, goals; not applicable: rebuilt, levels, faults, record
+  antenna_strict: 0 violations on 0 gates, PASS
+  antenna_probe: 0 cells flagged, deck check exit 0, PASS
+  signoff-base: 10 passed, 0 failed
+  signoff-eco: 5 passed, 0 failed
+
+The whole make run took 1 h 57 min, the two antenna decks (1,499 s and 1,724 s on one
+thread each) running one after the other behind the base's sign-off run; they now run
+beside it. The routed database of this run is the start of the 115.2 MHz revision
+(runs/eco/round_0.rst).
+
+.. image:: base.png
+   :width: 600
+
+The picture is drawn by ``scripts/layout_picture.py --no-power`` from the routed DEF:
+the macros, the standard cells and the signal wires, Metal5 on top.
+
+Changes and their causes
+========================
+
+Outline. The outline had been fixed at the first freeze (f1aa664). The freeze moved to
+21f6e71 for the fit-latency rule, and its 951,105 um2 of cells with scan flops read
+59.70% on that outline. The outline now follows the freeze: a core of 2,020.80 by
+1,262.52 um (4,210 sites, 334 rows) inside a die of 2,030.40 by 1,277.64 um,
+2,594,120 um2, which the locked die-area goal holds. The floorplan stage prints::
+
+  floorplan: core 2020.80 x 1262.52 um, cells 951105 um2, macros and keep-outs 854324 um2, start utilization 56.05%
+
+The macros are placed by the same rules on the larger core, the pins keep their edges
+and order (``doc/pin_order.csv`` regenerated, edges, order, layers and widths
+unchanged), and the top's supply feed follows the die (374 VDD and 340 VSS
+crossings, ``signoff/che_supply.toml``). The floorplan check passes 40 of 40.
+
+Clock of the layout stages. Placement, clock tree and routing repaired at 115.2 MHz
+before, so the routed base met 115.2 MHz with 0.84 ns to spare and the second
+revision had nothing to change. They now repair at 111.36 MHz and report both clocks.
+Synthesis still works against 8.68 ns, and its netlist is byte for byte the frozen
+one. The flow's own reports (slow corner, core_clk)::
+
+  place: core_clk 111.36 MHz   worst slack max 1.05
+  place: core_clk 115.2 MHz    worst slack max 0.76
+  cts: core_clk 111.36 MHz     core_clk 0.87
+  cts: core_clk 115.2 MHz      core_clk 0.57
+  global_route                 core_clk 0.95 (111.36 MHz)
+  route: core_clk 111.36 MHz   core_clk 1.06, hold 0.10
+  route: core_clk 115.2 MHz    core_clk 0.77
+
+Sign-off gives +0.888 ns at 111.36 MHz and +0.598 ns at 115.2 MHz on the extracted
+layout, so the base still meets the second revision's clock unchanged.
+
+Constants. Synthesis drove the 6,443 reset pins of the flops without a reset, and the
+SRAMs' tied pins, from one tie cell through a buffer tree, which repair grew to 1,274
+tie cells and 1,126 buffers and inverters (17,337 um2) in the release 1.0 layout. The
+placement stage now takes the trees out and gives each group of loads, split by
+location within the fanout limit of 8 and 60 um of half perimeter, a tie cell of its
+own at its centre::
+
+  place: 4 tie cells and 1585 buffers behind them replaced by 1671 tie cells beside their loads
+
+That is 1,671 tie cells and no buffers (12,127 um2). The new nets are kept out of
+repair; the tie cells at SRAM pins hold up to 8 pins each instead of one.
+
+Port diodes. With a 1,000 um wire on every input pin, the stricter antenna deck
+flagged four input buffers of the release 1.0 layout (s_axil_awaddr[11] and [4],
+s_axil_wdata[28] and [11], ratios 1,123 to 1,904) and five on the new outline. The
+wire from the pin reached the gate on Metal2 through Via1 alone, while the diode beside
+the gate was joined only through Metal3, and the deck judges each layer on what is
+joined up to it. Each port diode is now fixed on the free site nearest its pin, with
+its pin across the pin's track, so the router joins it on the pin's layer first (137
+of 147 ports; the other 10 reach their gate only on Metal4 or Metal5, above the
+diode). ``scripts/antenna_probe.py`` (``make antenna-probe``) runs the deck with those
+wires. It failed on the release 1.0 GDS (4 cells) and on the new outline before the
+change (5 cells), and passes on this run's GDS.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 base (6078bbc)
+     - Closed base (5d73c4a)
+   * - Start utilization
+     - 59.70%
+     - 56.05%
+   * - Die
+     - 2,489,348 um2
+     - 2,594,120 um2
+   * - Placed cells, cell area
+     - 67,101, 1,048,787 um2
+     - 66,274, 1,045,084 um2
+   * - Setup at 111.36 MHz, slow
+     - +1.135 ns
+     - +0.888 ns
+   * - Setup at 115.2 MHz, slow
+     - +0.844 ns
+     - +0.598 ns
+   * - Hold, fast and slow
+     - +0.113 and +0.357 ns
+     - +0.094 and +0.167 ns
+   * - Clock skew, latency, slew at typical
+     - 0.262 ns, 1.873 ns, 56 ps
+     - 0.240 ns, 1.901 ns, 56 ps
+   * - Port skew
+     - 0.092 ns
+     - 0.072 ns
+   * - Power at the workload
+     - 35.8 mW (SRAMs 7.50 mW)
+     - 35.9 mW (SRAMs 7.51 mW)
+   * - IR drop
+     - 0.065% (0.78 mV)
+     - 0.035% (0.42 mV)
+   * - Wire length
+     - 3,901,246 um
+     - 3,816,170 um
+   * - Global route over the reduced capacity
+     - 132 tracks on 109 edges
+     - 48 tracks on 43 edges, none short of tracks
+   * - Router violations, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+   * - Stricter antenna deck, alone and with 1,000 um wires on the inputs
+     - 0, 4 cells flagged
+     - 0, 0
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.5%, 99.1%
+     - 99.5%, 99.1%
+   * - Slot, both antennas
+     - 24,087 cycles
+     - 24,087 cycles
+
+The own checks of ``make signoff`` passed: current density (673,574 segments and vias
+within the limit), the scan shift simulation through all 8 chains, the four-state
+simulation on the RTL and on the routed netlist, the floorplan check, the pin order,
+the equivalence proof of the routed netlist against the RTL, and both antenna decks.
+
+Worst paths by class
+====================
+
+Paths are timed by ``flow/report_paths.tcl`` on this run's extracted parasitics, one
+session a case, and classed by ``scripts/path_classes.py``.
+
+.. include:: paths/setup_func_slow_111.36.rst
+
+.. include:: paths/setup_func_slow_115.2.rst
+
+.. include:: paths/hold_func_fast.rst
+
+.. include:: paths/hold_func_slow.rst
+
+.. include:: paths/hold_shift_fast.rst
+
+.. include:: paths/hold_shift_slow.rst
+
+Not checked or open
+===================
+
+- 448 of 24,785 compare points of the rtl check (multiplier products) rest on
+  20,000 random cycles, as before.
+- The macros' insides are black boxes to DRC and LVS.
+- LANES = 3 is simulated by ``make lanes3-sim`` only; it has no coverage, mutant,
+  synthesis or timing run.
+- The antenna probe stands for the top's wire; the top's own check of its GDS is
+  still needed (integration notes, section Antennas).
+
+Base of release 1.0
+===================
+
 The base at 111.36 MHz was closed again after the first routed base (runs/route.rst)
 had passed sign-off with a supply fed over every pin, no protection at the block's
 edge, an unasserted fit-latency rule and unread repair buffers. This record covers
@@ -19,13 +197,8 @@ The whole make run took 1 h 01 min with both revisions' sign-off side by side
 The routed database of this run is the start of the 115.2 MHz revision
 (runs/eco/round_0.rst).
 
-.. image:: base.png
-   :width: 600
-
-The picture is drawn by ``scripts/layout_picture.py`` from the routed DEF.
-
 Changes and their causes
-========================
+------------------------
 
 Fit latency. Both antennas' lags are complete at the same cycle, and the fit ran
 antenna 1 after antenna 0, so the last fit word of the record came 227 cycles after
@@ -64,7 +237,7 @@ as bits paired these 68 but left 100 registers of the residual unit unpaired, so
 entry stays, with this cause as its reason.
 
 Supply feed, IR drop and current density
-========================================
+----------------------------------------
 
 The integration notes (section Power) now require the top to feed the block from
 TopMetal2 straps of 10 um, VDD at y = 60 + 120 k um and VSS at y = 120 + 120 k um,
@@ -170,7 +343,7 @@ TopMetal1's limit, on a missing file and on an unparsable line. The drop stays f
 inside 3%, so the grid was left as it is.
 
 Antennas at the block's edge
-============================
+----------------------------
 
 The flow places an sg13g2_antennanp beside the first gate of each of the 147 input
 ports that have one, before global routing. The four unread address bits have no
@@ -207,34 +380,22 @@ notes therefore require the top's own diodes at the block's pins. The probe's wr
 is not part of the project.
 
 Worst paths by class
-====================
+--------------------
 
 Paths are timed by ``flow/report_paths.tcl`` on this run's extracted parasitics, one
 session a case, and classed by ``scripts/path_classes.py``. Their worst slacks equal
 the sign-off figures to the picosecond (setup 1.1349 ns, hold 0.1129 ns at the fast
 corner and 0.3566 ns at the slow corner, in func).
 
-.. include:: paths/setup_func_slow_111.36.rst
-
-The same ten paths lead at 115.2 MHz, each 0.2904 ns lower. This is the ECO
-revision's starting point.
-
-.. include:: paths/setup_func_slow_115.2.rst
-
-.. include:: paths/hold_func_fast.rst
-
-.. include:: paths/hold_func_slow.rst
-
-.. include:: paths/hold_shift_fast.rst
-
-.. include:: paths/hold_shift_slow.rst
+The tables of that run were replaced by those of the record run above; the
+Figures table below keeps its worst slacks.
 
 In shift mode the worst setup paths are the reset bounds (+4.18 ns at the slow
 corner), and shift hold repeats the functional paths, with the chain links into SCD
 pins classed as scan shift.
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +463,7 @@ order against ``doc/pin_order.csv`` and the equivalence proof of the routed netl
 against the RTL.
 
 Not checked or open
-===================
+-------------------
 
 - The start utilization is 59.70% against 56%, listed.
 - The four nets that the probe flags rely on the top's own diodes.

@@ -98,3 +98,27 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the closed base
      - 0
      - 1,048,787 (67,101 cells)
+   * - `Closed base <base_closure.rst>`_ on the new outline, repaired at 111.36 MHz, make signoff at 5d73c4a with --record
+     - SIGNOFF PASS
+     - +0.888 at 8.9799, +0.598 at 8.68055
+     - 0
+     - +0.094 (fast)
+     - 48 tracks on 43 edges over reduced capacity, none short of tracks
+     - 0
+     - 1,045,084 (66,274 cells)
+   * - `ECO round 0 <eco/round_0.rst>`_, the same run
+     - SIGNOFF OPEN (frozen and cell-count goals: no round needed)
+     - +0.598 at 8.68055
+     - 0
+     - +0.094 (fast)
+     - unchanged
+     - 0
+     - 1,045,084 (66,274 cells)
+   * - `Release 1.1 <release_1.1.rst>`_, make signoff at df96704 with --release
+     - che SIGNOFF PASS, che_eco SIGNOFF FAIL (frozen, goals)
+     - +0.888 at 8.9799, +0.598 at 8.68055
+     - 0
+     - +0.094 (fast)
+     - as the closed base
+     - 0
+     - 1,045,084 (66,274 cells)

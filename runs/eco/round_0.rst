@@ -2,29 +2,41 @@
 ECO round 0
 =============
 
-Round 0 signs off the routed base (runs/base_closure.rst, commit 6078bbc) unchanged
-with the 115.2 MHz configuration ``signoff/che_eco.toml``. Synthesis and the repair up
-to the clock tree worked against 115.2 MHz, so the routed base was expected to meet
-it, and it does: every timing, electrical and clock check passes at 8.68055 ns. No
-report asks for an edit, so ``eco/round_0.tcl`` holds none, ``flow/eco.tcl`` writes
-the start database out unchanged, and the ECO database is the base re-signed at
-115.2 MHz. No further round was run.
+Round 0 times the routed base unchanged at 115.2 MHz with the revision's configuration
+``signoff/che_eco.toml``. The base is now repaired at its own clock, 111.36 MHz, in
+placement, clock tree and routing (runs/base_closure.rst), so that the revision is made
+by ECO rounds on the base's routed database. Synthesis still works against 8.68 ns, as
+the specification plans, and the routed base meets 115.2 MHz without an edit. No report
+asks for one, so ``eco/round_0.tcl`` holds none and no further round was run.
 
-The run is the ``signoff-eco`` half of ``make signoff`` from a clean checkout of
-6078bbc with ``--record``::
+First the revision's timing checks alone on the routed base of the new outline
+(``signoff run signoff/che_eco.toml --only timing``)::
 
-  OPEN  frozen       0 of 1 items passed, 22 s
-  PASS  drc          3 of 3 items passed, 3376 s
-  OPEN  goals        3 of 6 items passed, 0 s
-  SIGNOFF OPEN che_eco (not signed off): 27 passed; open: frozen, goals; not applicable: lock, rebuilt, levels, faults, record
+  PASS  electrical   19 of 19 items passed, 297 s
+  PASS  slack        39 of 39 items passed, 302 s
+  PASS  clocks       22 of 22 items passed, 500 s
+  PASS  sdc          24 of 24 items passed, 501 s
+  figures: period_ns=8.6806 setup_slack_ns=0.59803 hold_slack_ns=0.094092 ...
+  SIGNOFF PARTIAL che_eco (not signed off): 8 passed
 
-The frozen check stops with "frozen.start is the final layout itself" when the
-revision's routed DEF is byte for byte the base's, so it gives no figure, and the goals
-on cells_resized, cells_added and cells_moved have nothing to judge. These four items
-stand in ``signoff/pending`` as tool items, and the round script's own comparison
-stands in for them.
+No path fails, so there is no failing path to class. Then the ``signoff-eco`` half of
+``make signoff`` from a clean checkout of 5d73c4a with ``--record``, on the same
+routed database::
 
-.. list-table:: Round 0 against the base, ``make eco-check``
+  OPEN  frozen       0 of 1 items passed, 20 s
+          error run: frozen.start is the final layout itself [open: no round was needed ...]
+  SIGNOFF OPEN che_eco (not signed off): 28 passed; open: frozen, goals; not applicable: rebuilt, levels, faults, record
+  signoff-eco: 5 passed, 0 failed
+
+The frozen check compares a round with its start. With no round, the revision's
+database is the base itself, and the check stops without figures, so the goals on
+cells_resized, cells_added and cells_moved have nothing to judge. These four items
+stand in ``signoff/pending`` as open items with that cause. They are not tool items:
+the command is right to decline a comparison of a database with itself. The start is
+now chosen through ``[vars]`` (``make signoff-eco-run`` passes the start of the last
+round), so that a later round is judged against the round before it.
+
+.. list-table:: Round 0 against the base, ``make eco-check`` in the same run
    :header-rows: 1
    :widths: 50 25 25
 
@@ -33,8 +45,7 @@ stands in for them.
      - Limit
    * - Cells resized
      - 0
-     - 1,340 (2% of the 67,004 instances counted when the bound was set;
-       the closed base has 67,109)
+     - 1,325 (2% of the base's 66,282 instances, fill aside)
    * - Cells added
      - 0
      - 400
@@ -45,62 +56,61 @@ stands in for them.
      - 0
      -
    * - Macros, pins, rows, VDD and VSS wires
-     - unchanged (8 macros, 238 pins, 458 rows, 25,387 and 25,857 wires)
+     - unchanged (238 pins, 464 rows, 26,699 and 27,195 wires)
      - unchanged
    * - Equivalence with the frozen netlist, scan_en = 0
-     - EQUIVALENT (exit 0), 1,050 SRAMs and diodes compared at their pins
+     - EQUIVALENT (exit 0), 1,035 SRAMs and diodes compared at their pins
      - proved
    * - Pin order
      - matches ``doc/pin_order.csv``
      - unchanged
 
-``scripts/eco_compare.py`` was seen to fail on a DEF with OUT1 moved by 3.78 um and a
-VDD strap shifted by 0.48 um, on a moved pin, a widened die and a deleted row, on a
-cut DEF, and on round limits set to zero against a trial round with four edits. The
-netlist proof was seen to fail on a copy with two inputs of one a22oi gate swapped.
-
-.. list-table:: Timing at 115.2 MHz, slow corner unless named
+.. list-table:: Timing of the routed base, from the record run
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
    * - Figure
-     - Round 0
-     - Base at 111.36 MHz
-   * - Setup, func
-     - +0.844 ns
-     - +1.135 ns
+     - Round 0, 115.2 MHz
+     - Base, 111.36 MHz
+   * - Setup, func, slow corner
+     - +0.598 ns
+     - +0.888 ns
    * - Setup, func, typical corner
-     - +3.152 ns
-     -
+     - +3.009 ns
+     - +3.165 ns
    * - Hold, fast and slow corner
-     - +0.113 and +0.357 ns
-     - +0.113 and +0.357 ns
+     - +0.094 and +0.167 ns
+     - the same
    * - Clock skew, port skew, clock slew at typical
-     - 0.262 ns, 0.092 ns, 56 ps
+     - 0.240 ns, 0.072 ns, 56 ps
      - the same
    * - Power at the workload
-     - 36.8 mW (SRAMs 7.58 mW)
-     - 35.8 mW
-   * - IR drop
-     - 0.80 mV (0.067%)
-     - 0.78 mV
+     - 36.9 mW (SRAMs 7.58 mW)
+     - 35.9 mW (SRAMs 7.51 mW)
+   * - Static IR drop
+     - 0.435 mV (0.036%)
+     - 0.420 mV (0.035%)
    * - Slot, both antennas
      - 24,084 cycles
      - 24,087 cycles
 
-Every class has margin. The ten worst setup paths at 115.2 MHz are multiplier and
-accumulator paths of lane 0 and one path from the fit's order counter into lane 0's
-operand registers, at +0.844 to +0.952 ns (runs/base_closure.rst, section Worst paths
-by class). The worst hold paths are the same as the base's, writes into OUT1 at
-+0.113 ns at the fast corner.
+Worst paths
+===========
+
+``make paths`` on the record run's parasitics (runs/paths/setup_func_slow_115.2.rst)
+gives the ten worst setup paths at 115.2 MHz, all register to register, from +0.598 to
++0.845 ns. The worst two are control paths into the lanes' operand registers: the fit's
+state into lane 0's operand (+0.598 ns, the fit borrows the lanes' multipliers through
+the operand mux) and the estimator's state into lane 1's broadcast operand (+0.630 ns).
+The rest are multiplier products and the correlation accumulator of lanes 0 and 1.
+The worst hold paths are the same at both clocks, writes into OUT0 and ACC0 at
++0.097 and +0.103 ns at the fast corner (runs/paths/hold_func_fast.rst).
 
 Not checked or open
 ===================
 
-- The frozen check and the three cell-count goals of the configuration cannot judge
-  an unchanged database. They are listed as tool items, and the verdict is OPEN, not
-  PASS.
-- No edit was tried, so the round stage's edit path (legalization with unchanged cells
-  locked, incremental routing, antenna repair and fill) was exercised only by a trial
-  round of four edits on the first routed base, which passed the frozen check with
-  1 cell added, 2 resized and 0 moved. That trial is not part of the project.
+- The frozen check and the three cell-count goals cannot judge a revision that needed
+  no round, so the verdict is OPEN and the revision is not signed off.
+- No edit was made, so the round stage's edit path (legalization of new and resized
+  cells with unchanged cells locked, incremental global routing, wires of touched nets
+  removed, detailed routing, antenna repair and fill) did not run on this base.

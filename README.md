@@ -12,50 +12,51 @@ made by timing ECO rounds on the routed base.
 
 ![Routed block](runs/base.png)
 
-Release 1.0 is commit 126f0c8. `make signoff` from a clean checkout of it
-with `--release` gave SIGNOFF PASS for the base `che` (29 checks passed) and
-SIGNOFF FAIL for the 115.2 MHz revision `che_eco` (28 passed, frozen and goals
-failed), and passed every own check of both ([release 1.0](runs/release_1.0.rst)).
+Release 1.1 is commit df96704. `make signoff` from a clean checkout of it
+with `--release` gave SIGNOFF PASS for the base `che` (30 checks passed) and
+SIGNOFF FAIL for the 115.2 MHz revision `che_eco` (29 passed, frozen and goals
+failed), and passed every own check of both ([release 1.1](runs/release_1.1.rst)).
 The RTL is frozen at 21f6e71.
 
-The base is signed off ([closed base](runs/base_closure.rst)). The 115.2 MHz
-revision is the routed base unchanged, because it meets 115.2 MHz without an
-edit ([ECO round 0](runs/eco/round_0.rst)), and it is not signed off: every
-other check passes, but the frozen comparison stops on a database equal to its
-start, and the three cell-count goals take their figures from it. Those stand
-in `signoff/pending` as tool items, and the project's own comparison stands in
-(0 cells resized, added or moved). The start utilization misses the
-requirement's 56% (59.70%), also listed. The pin order is offered to the joint
-detector's owner and has not been accepted.
+The base is signed off at 111.36 MHz on the outline fixed at 56% for that freeze
+([closed base](runs/base_closure.rst)). Its layout is repaired at its own clock,
+and it still meets 115.2 MHz without an edit, so no ECO round was needed
+([ECO round 0](runs/eco/round_0.rst)). The 115.2 MHz revision is therefore the
+routed base unchanged, and it is not signed off: every other check passes, but
+the frozen comparison of a round with its start has no round to judge, and the
+three cell-count goals take their figures from it. Those stand open in
+`signoff/pending`, and the project's own comparison gives 0 cells resized, added
+or moved. The pin order is offered to the joint detector's owner and has not
+been accepted.
 
 ## Targets
 
-Figures from the run of `make signoff` with `--record` at commit 6078bbc (both
-revisions, same routed database), met again by the release run at 126f0c8,
+Figures from the run of `make signoff` with `--record` at commit 5d73c4a (both
+revisions, same routed database), met again by the release run at df96704,
 unless the row names another run.
 
 | Target | Specification | Base, 111.36 MHz | ECO revision, 115.2 MHz | Run |
 |---|---|---|---|---|
 | Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,087 | 24,084 | bench run workload (`bench_slot_cycles`) |
 | Fit of one antenna, from its last lag | at most 120 cycles | 116 | 116 | assertion in every bench run ([RTL freeze](runs/rtl_freeze.rst)) |
-| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0 | +1.135 ns at 8.9799 ns | +0.844 ns at 8.68055 ns | [closed base](runs/base_closure.rst), [round 0](runs/eco/round_0.rst) |
-| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.113 ns | +0.113 ns | same |
+| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0 | +0.888 ns at 8.9799 ns | +0.598 ns at 8.68055 ns | [closed base](runs/base_closure.rst), [round 0](runs/eco/round_0.rst) |
+| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.094 ns | +0.094 ns | same |
 | Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | same |
 | Port budgets | 45% (samples, results), 40% (AXI4-Lite, test) | met in every mode and corner | met | same (`sdc`, `slack`) |
-| Start utilization, 1.6:1 | 56% | 59.70% on the outline fixed at 56.09%, listed as a miss | the same | [RTL freeze](runs/rtl_freeze.rst) |
-| Die | fixed at RTL freeze | 1,989.60 x 1,251.18 um, 2,489,348 um2 | the same | goals check |
-| Cells | about 32,000 (estimate) | 54,942 after synthesis, 67,101 placed | the same | [closed base](runs/base_closure.rst) |
-| ECO round limits | 2% resized, 400 added, 1,000 moved | | 0, 0, 0 (own comparison) | [round 0](runs/eco/round_0.rst) |
-| Clock skew, latency, slew at typical | 150 ps slew | 0.262 ns, 1.873 ns, 56 ps; port skew 0.092 ns | the same | same |
+| Start utilization, 1.6:1 | 56% | 56.05% | the same | `scripts/check_floorplan.py` |
+| Die | fixed at RTL freeze | 2,030.40 x 1,277.64 um, 2,594,120 um2 | the same | goals check |
+| Cells | about 32,000 (estimate) | 54,942 after synthesis, 66,274 placed | the same | [closed base](runs/base_closure.rst) |
+| ECO round limits | 2% resized, 400 added, 1,000 moved | | no round needed; 0, 0, 0 (own comparison) | [round 0](runs/eco/round_0.rst) |
+| Clock skew, latency, slew at typical | 150 ps slew | 0.240 ns, 1.901 ns, 56 ps; port skew 0.072 ns | the same | same |
 | Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | same |
-| Static IR drop per net | 3% | 0.065% (0.78 mV), fed at the top's TopMetal2 crossings | 0.067% | same |
-| Current density of the grid | technology LEF limits | worst ratio 0.31 (Metal1 rails) | the same grid | `make current-density` |
-| Power at the workload | | 35.8 mW, 7.5 mW of it in the SRAMs | 36.8 mW | same |
+| Static IR drop per net | 3% | 0.035% (0.42 mV), fed at the top's TopMetal2 crossings | 0.036% | same |
+| Current density of the grid | technology LEF limits | worst ratio 0.19 (Metal1 rails) | the same grid | `make current-density` |
+| Power at the workload | | 35.9 mW, 7.5 mW of it in the SRAMs | 36.9 mW | same |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | same |
 | DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | same |
-| Antennas at the block's edge | | diode at each of 147 input ports; stricter deck 0 violations | the same GDS | [closed base](runs/base_closure.rst) |
+| Antennas at the block's edge | | diode at each of 147 input pins; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | [closed base](runs/base_closure.rst) |
 | Equivalence | | netlist against RTL proved | round 0 against the frozen netlist proved | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | [release 1.0](runs/release_1.0.rst) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | same |
 
 The block is larger than the requirement's estimate of about 32,000 cells.
 The trial synthesis and the specification's section Size explain why.
@@ -64,23 +65,23 @@ The trial synthesis and the specification's section Size explain why.
 
 Closed: the specification and reference model, the full-size RTL at
 `LANES = 2` with the fit of both antennas side by side, the testbench, the
-constraints for both modes, floorplan, power grid with the top's feed stated,
-scan, placement, clock trees, routing, edge antenna diodes, GDS and the
-hand-off views of both revisions (GDS, LEF, Liberty and SPEF at three corners,
-netlist, SDC of both modes, pin order), the worst paths by class, the repair
-buffer count, and the project's own scan shift, four-state, floorplan, pin
-order, current-density, stricter antenna, ECO comparison and equivalence checks.
+constraints for both modes, floorplan at 56% start utilization, power grid
+with the top's feed stated, scan, placement, tie cells beside their loads,
+clock trees, routing, edge antenna diodes at the pins, GDS and the hand-off
+views of both revisions (GDS, LEF, Liberty and SPEF at three corners, netlist,
+SDC of both modes, pin order), the worst paths by class, and the project's own
+scan shift, four-state, floorplan, pin order, current-density, stricter
+antenna, long-wire antenna probe, ECO comparison and equivalence checks.
 
 Open, each in `signoff/pending` or the run records:
 
-- Start utilization 59.70% against 56%: the fit change after the outline was
-  fixed added 2,916 cells; the die is locked.
-- `che_eco`: the frozen check and its cell-count goals cannot judge the
-  unchanged base (tool items); `scripts/eco_compare.py` gives 0 changes.
-- With a long wire on every input pin, the stricter antenna deck still flags
-  four input buffers; the top must place its own diodes (integration notes).
+- `che_eco`: the frozen check and its cell-count goals have no round to judge,
+  because the base meets 115.2 MHz unchanged; `scripts/eco_compare.py` gives 0
+  changes. The revision is not signed off.
 - The pin order's acceptance by the joint detector's owner lies outside the
   project.
+- 448 compare points of the rtl check rest on random cycles; LANES = 3 has bench
+  runs only.
 
 ## Running
 
@@ -103,9 +104,10 @@ Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make eco-views` writes its views. `make signoff` rebuilds both revisions from
 the RTL and runs the sign-off command whole on each, side by side, and the
 project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed on.
-`make paths` reports the worst paths by class, and `make antenna-strict` runs
-the stricter antenna deck on the final GDS (about half an hour; `make signoff`
-runs it too). Results go to `build/`; each
+`make paths` reports the worst paths by class, `make antenna-strict` runs
+the stricter antenna deck on the final GDS and `make antenna-probe` runs it with
+a 1,000 um wire on every input pin (about half an hour each; `make signoff`
+runs both beside the sign-off runs). Results go to `build/`; each
 stage is redone only when the content of its inputs changes.
 
 ## Tools

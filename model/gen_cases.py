@@ -224,6 +224,16 @@ def sweep_reach(results):
     return bitlens, shifts
 
 
+def normalization_indices(results):
+    """Index of the top bit of R(0) reached on each antenna, over the given slot results."""
+    reached = [set(), set()]
+    for result in results.values():
+        for antenna, lags in enumerate(result["R"]):
+            if lags[0][0]:
+                reached[antenna].add(lags[0][0].bit_length() - 1)
+    return reached
+
+
 # case list
 
 def config(mode=model.TD, tsc=0, code_select=0, offset=16, shift=5, threshold=0):
@@ -304,6 +314,13 @@ def build_cases(tables):
     beats = [model.pack_beat((rng.choice(levels), rng.choice(levels)), (-32768, -32768)) for _ in range(150)]
     add("td_fullscale_ant1", config(code_select=3, offset=8, shift=6, threshold=NO_TAPS), beats)
 
+    # antenna 0 at levels of +-30000 and antenna 1 at +-20000, whose R(0) of 2 * 128 * level^2 lie in
+    # [2^37, 2^38) and [2^36, 2^37) for every draw
+    rng = random.Random(128)
+    beats = [model.pack_beat((rng.choice((30000, -30000)), rng.choice((30000, -30000))),
+                             (rng.choice((20000, -20000)), rng.choice((20000, -20000)))) for _ in range(136)]
+    add("td_high_levels", config(code_select=0, offset=4, shift=6, threshold=NO_TAPS), beats)
+
     # large samples at shift 0 saturate y16, the taps and the residual
     rng = random.Random(123)
     channels = [random_channel(rng, 3, 10), random_channel(rng, 2, 4)]
@@ -359,6 +376,13 @@ def build_cases(tables):
             snr_db.append(20 * math.log10(LEVEL_GAIN / (sigma * math.sqrt(2))))
         add("gsm_level_%02d" % targets[0], cfg, [model.pack_beat(*s) for s in zip(*antennas)],
             channels, float(LEVEL_GAIN), min(snr_db))
+
+    # the same windows with the antennas swapped, so that each antenna on its own reaches every
+    # bitlen(R0) from 1 to 36, normalization indices 0 to 35; the name gives antenna 1's bitlen
+    for case in [case for case in cases if case["name"].startswith("gsm_level_")]:
+        window = [(beat >> 32) | ((beat & 0xFFFFFFFF) << 32) for beat in case["window"]]
+        add(case["name"].replace("gsm_level_", "gsm_level_ant1_"), dict(case["cfg"]), window,
+            case["channels"][::-1], case["amplitude"], case["snr_db"])
 
     # strongly predictable residuals: tone bursts on small noise, so that E falls far over the
     # orders and q = 15 - bitlen(E) takes every value; no tap is kept, so the residual is the burst
@@ -447,6 +471,10 @@ def main():
     bitlens, shifts = sweep_reach(results)
     print("bitlen(R0) of the level sweep: %s" % " ".join(str(v) for v in sorted(bitlens)))
     print("q of the tone sweep: %s" % " ".join(str(v) for v in sorted(shifts)))
+    for antenna, reached in enumerate(normalization_indices(results)):
+        missing = sorted(set(range(39)) - reached)
+        print("normalization indices not reached on antenna %d: %s"
+              % (antenna, " ".join(str(v) for v in missing) or "none"))
 
 
 if __name__ == "__main__":

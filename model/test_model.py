@@ -187,6 +187,13 @@ def test_td_fullscale_ant1_reaches_indices_36_and_38(slots):
     assert result["z"] == [22, 24]
 
 
+def test_td_high_levels_reach_indices_37_and_36(slots):
+    _, result = slots["td_high_levels"]
+    assert all(tap == (0, 0) for taps in result["h"] for tap in taps)
+    assert [lags[0] for lags in result["R"]] == [(2 * 128 * 30000 ** 2, 0), (2 * 128 * 20000 ** 2, 0)]
+    assert [lags[0][0].bit_length() - 1 for lags in result["R"]] == [37, 36]
+
+
 def test_td_noisy_recovers_channel(slots):
     for case, result in active(slots, model.TD):
         if case["snr_db"] is None or case["name"] == "td_saturate":
@@ -349,6 +356,36 @@ def test_sweeps_reach_every_normalization(slots):
     bitlens, shifts = gen_cases.sweep_reach({name: result for name, (case, result) in slots.items()})
     assert set(range(1, 37)) <= bitlens
     assert shifts == set(range(15))
+
+
+# R(0) sums |e(n)|^2 <= 2 * 2^30 over 128 residual samples in TD-SCDMA and 19 in GSM, so it stays
+# within 2^38 (index 38, all samples -32768) and 19 * 2^31 < 2^36 (index 35). With every tap removed
+# the TD-SCDMA residual is the window itself, so each antenna can reach every index from 0 to 38.
+UNREACHABLE_INDICES = set()
+GSM_LEVEL_INDICES = set(range(36))
+TD_HIGH_INDICES = {36, 37, 38}
+
+
+def test_normalization_index_bounds():
+    assert (2 * 128 * 2 ** 30).bit_length() - 1 == 38
+    assert (2 * 19 * 2 ** 30).bit_length() - 1 == 35
+    assert GSM_LEVEL_INDICES | TD_HIGH_INDICES == set(range(39)) - UNREACHABLE_INDICES
+
+
+def test_every_normalization_index_on_each_antenna(slots):
+    results = {name: result for name, (case, result) in slots.items()}
+    reached = gen_cases.normalization_indices(results)
+    for antenna in range(2):
+        assert reached[antenna] == set(range(39)) - UNREACHABLE_INDICES, antenna
+
+    # the bench's gsm run asserts the first set from both level sweeps, its td_modes run the second
+    levels = gen_cases.normalization_indices({name: result for name, result in results.items()
+                                              if name.startswith("gsm_level_")})
+    high = gen_cases.normalization_indices({name: results[name] for name in
+                                            ("td_fullscale", "td_fullscale_ant1", "td_high_levels")})
+    for antenna in range(2):
+        assert levels[antenna] == GSM_LEVEL_INDICES, antenna
+        assert high[antenna] == TD_HIGH_INDICES, antenna
 
 
 def test_reciprocal_shifts_follow_the_energy():

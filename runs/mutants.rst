@@ -73,18 +73,99 @@ Normalization indices
 =====================
 
 The index is the position of the top set bit of R(0) (bits 0 to 38), taken per
-antenna in ``che_levinson.sv``. Index 36 needs 2^36 <= R(0) < 2^37 and index 38
-needs R(0) = 2^38, which only a TD-SCDMA window of full-scale samples with every
-tap removed reaches (a GSM window stays below 2^36). The case td_fullscale_ant1,
-run in td_modes after td_fullscale, holds antenna 0 at levels of +-20000 (R(0) =
-102,400,000,000, index 36) and antenna 1 at full scale (R(0) = 2^38, index 38). A
-model test asserts both indices, and a probe bound into the unit in a bench build
-printed them from the RTL.
+antenna in ``che_levinson.sv``. The power word of each antenna carries it as
+z = index - 14 in bits 31:24, so it can be seen in every record.
 
-Bit 3 of the index constant was inverted by hand in a copy of the unit for index
-36 of antenna 0 and index 38 of antenna 1. The td_modes run failed on both, on
-records of td_fullscale_ant1; without the new case both passed. The sign-off draw
-has no mutant on either index, so its figures stay 27 of 30 and 18 of 20 with the
-survivors 6, 15, 19, 108 and 109. Other indices are still reached by no case:
-17, 18, 25 to 27, 30, 31, 33, 35 and 37 on antenna 0, and 0 to 11, 15, 16 and 36
-on antenna 1. No drawn mutant lies on them, but a different draw could.
+Reach
+-----
+
+Every residual component lies in [-32768, 32767], so a residual sample adds at
+most 2 * 2^30 = 2^31 to R(0). A TD-SCDMA window has 128 residual samples and a
+GSM window 19, which bounds R(0) as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode
+     - Largest R(0)
+     - Indices
+   * - TD-SCDMA
+     - 128 * 2^31 = 2^38, with every component at -32768
+     - 0 to 38
+   * - GSM
+     - 19 * 2^31 = 40,802,189,312, below 2^36 = 68,719,476,736
+     - 0 to 35
+
+A tap power is at most 2^31, so a THRESHOLD of 0xFFFFFFFF removes every tap and
+the TD-SCDMA residual is then the window itself. Any R(0) from 1 to 2^38 is
+therefore the result of a legal window on either antenna, and every index from 0
+to 38 can be reached on each antenna. No index in that range is unreachable. Bit
+39 of the 40-bit lag is never set, and the encoder does not look at it.
+
+Cases
+-----
+
+Before the cases below, antenna 0 missed indices 17, 18, 25 to 27, 30, 31, 33,
+35 and 37, and antenna 1 missed 0 to 11, 15, 16 and 36. Antenna 1 never ran a
+weak-signal normalization, because it had no case below index 12.
+
+The 18 gsm_level_ant1 cases are the gsm_level windows with the two antennas
+swapped, and run in the gsm bench run after the tone sweep. The name gives the
+bitlen of antenna 1's R(0), and antenna 0 is 17 above it (36 against 35 for
+gsm_level_ant1_35). With both level sweeps, each antenna reaches indices 0 to
+35. The case td_high_levels, run in td_modes after td_fullscale_ant1, holds
+antenna 0 at levels of +-30000 (R(0) = 230,400,000,000, index 37) and antenna 1
+at +-20000 (R(0) = 102,400,000,000, index 36). With td_fullscale (38 and 37) and
+td_fullscale_ant1 (36 and 38), each antenna reaches 36 to 38. The model's own
+tests assert that the cases together reach every index from 0 to 38 on each
+antenna, with an empty unreachable set, and that the level sweeps give 0 to 35
+and the three TD-SCDMA cases 36 to 38 on each antenna.
+
+The bench reads z from both power words of every record that it checks against
+the model, and counts an index for an antenna when the DUT's z equals the
+model's. The gsm run fails unless indices 0 to 35 are counted on both antennas,
+and td_modes fails unless 36 to 38 are. This needs no reference into the design,
+and the case files keep their format, because the expected power words already
+carry the model's index.
+In a copy of the bench with gsm_level_35 in place of gsm_level_ant1_35 and
+td_fullscale in place of td_high_levels, the gsm run failed on index 35 of
+antenna 0, and td_modes on index 37 of antenna 0 and index 36 of antenna 1.
+
+The new slots add 70 us of simulated time to the gsm run (492 to 562 us) and
+185 us to td_modes (2,875 to 3,060 us). ``signoff run signoff/che.toml --only
+bench`` passed all 15 items and took 33 s with the build, against 28 s before.
+``make lanes3-sim`` passed all ten runs.
+
+Hand-flipped index
+------------------
+
+Bit 3 of the index constant was inverted by hand in a copy of the unit, for one
+index and antenna at a time, and the bench was built with that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Flipped index
+     - Bench
+     - Outcome
+   * - 36 of antenna 0, 38 of antenna 1
+     - with td_fullscale_ant1
+     - td_modes failed on records of td_fullscale_ant1
+   * - 36 of antenna 0, 38 of antenna 1
+     - without it
+     - passed
+   * - 5 of antenna 1 (becomes 13)
+     - with the gsm_level_ant1 cases
+     - gsm failed on four words of the record of gsm_level_ant1_06 (bitlen 6
+       on antenna 1) and on index 5 of antenna 1 not being reached. The other
+       nine runs passed.
+   * - 5 of antenna 1 (becomes 13)
+     - without them
+     - all ten runs passed
+
+The last sign-off draw gave 27 of 30 and 18 of 20, with the survivors 6, 15,
+19, 108 and 109, and none of its mutants lay on an index that the new cases add.
+The draw has not yet been run with the new cases, and its figures are to be
+given after the change.

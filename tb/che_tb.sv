@@ -465,6 +465,33 @@ module che_tb;
     return (limit > 0) ? limit : 266;
   endfunction
 
+  // normalization index of R(0) reached per antenna. The power word at the end of each antenna's part
+  // of a record carries z = index - 14 in bits 31:24, so an index counts once a record shows the
+  // model's z for it.
+  bit index_reached [2][39];
+
+  function automatic void note_indices(input int c);
+    int count;
+    int position;
+    logic [31:0] expected;
+    count = case_record_words(c);
+    if (count == 0 || record_words.size() != count) return;
+    for (int a = 0; a < 2; a++) begin
+      position = (a + 1) * count / 2 - 1;
+      expected = case_words[c][RECORD_LINE + position][31:0];
+      if (expected != 0 && record_words[position][31:24] === expected[31:24])
+        index_reached[a][int'($signed(expected[31:24])) + 14] = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_indices(input int first, input int last);
+    for (int a = 0; a < 2; a++) begin
+      for (int k = first; k <= last; k++) begin
+        if (!index_reached[a][k]) report_error($sformatf("no record reached normalization index %0d on antenna %0d", k, a));
+      end
+    end
+  endfunction
+
   function automatic void close_record(input bit with_last);
     record_t head;
     int count;
@@ -505,6 +532,7 @@ module che_tb;
         end
       end
       if (shown > 4) note($sformatf("record %s: %0d words differ in all", name, shown));
+      note_indices(head.case_index);
     end
 
     last_span = -1;
@@ -1057,13 +1085,15 @@ module che_tb;
   // GSM: every TSC, one path (even) and multipath (odd), threshold, saturation and the residual sweeps
   task automatic test_gsm();
     string names [10];
-    string sweep [25];
+    string sweep [43];
     int c;
     names = '{"gsm_tsc0", "gsm_tsc1", "gsm_tsc2", "gsm_tsc3", "gsm_tsc4", "gsm_tsc5", "gsm_tsc6", "gsm_tsc7",
               "gsm_threshold", "gsm_saturate"};
     for (int k = 0; k < 17; k++) sweep[k] = $sformatf("gsm_level_%02d", k + 1);
     sweep[17] = "gsm_level_35";
     for (int k = 0; k < 7; k++) sweep[18 + k] = $sformatf("gsm_tone_%02d", k + 1);
+    for (int k = 0; k < 17; k++) sweep[25 + k] = $sformatf("gsm_level_ant1_%02d", k + 1);
+    sweep[42] = "gsm_level_ant1_35";
     load_common();
     stream_gap_max = 2;
     foreach (names[k]) begin
@@ -1090,13 +1120,16 @@ module che_tb;
     end
     write_register(ADDR_CTRL, 32'h0);
     wait_quiet(1000);
-    check_register(ADDR_SLOTS_DONE, 32'd43, 32'hFFFF, "SLOTS_DONE");
+    check_register(ADDR_SLOTS_DONE, 32'd61, 32'hFFFF, "SLOTS_DONE");
     check_drops(0, 0, 0);
+
+    // a GSM residual stays below 2^36
+    check_indices(0, 35);
   endtask
 
   // TD modes, settings written during a slot, mode change with a record pending
   task automatic test_td_modes();
-    int shift5, shift6, threshold, offset0, offset128, gsm_next, gsm_pending, gsm_after;
+    int shift5, shift6, threshold, offset0, offset128, gsm_next, gsm_pending, gsm_after, high_levels;
     int fullscale [2];
     int code [4];
     int zero [2];
@@ -1113,6 +1146,7 @@ module che_tb;
     case_index("gsm_tsc5", gsm_after);
     case_index("td_fullscale", fullscale[0]);
     case_index("td_fullscale_ant1", fullscale[1]);
+    case_index("td_high_levels", high_levels);
     for (int k = 0; k < 4; k++) case_index($sformatf("td_code%0d", k), code[k]);
     for (int k = 0; k < 2; k++) case_index($sformatf("td_zero_ant%0d", k), zero[k]);
     load_common();
@@ -1135,12 +1169,14 @@ module che_tb;
     run_slot(threshold);
     for (int k = 1; k < 4; k++) run_slot(code[k]);
 
-    // R(0) = 0 on antenna 1, then on antenna 0, then the largest R(0) on antenna 0, then on antenna 1
+    // R(0) = 0 on antenna 1, then on antenna 0, then the largest R(0) on antenna 0, then on antenna 1,
+    // then indices 37 and 36
     run_slot(zero[1]);
     run_slot(zero[0]);
     run_slot(fullscale[0]);
     run_slot(fullscale[1]);
-    wait_records(12 * TD_SLOT_TIMEOUT);
+    run_slot(high_levels);
+    wait_records(13 * TD_SLOT_TIMEOUT);
 
     // GSM settings written while a TD record waits for the output
     ready_mode = READY_HOLD;
@@ -1166,8 +1202,9 @@ module che_tb;
 
     wait_quiet(1000);
     check_register(ADDR_STALLS, 32'(stalls), 32'hFFFF, "STALLS");
-    check_register(ADDR_SLOTS_DONE, 32'd17, 32'hFFFF, "SLOTS_DONE");
+    check_register(ADDR_SLOTS_DONE, 32'd18, 32'hFFFF, "SLOTS_DONE");
     check_drops(0, 0, 0);
+    check_indices(36, 38);
   endtask
 
   // dfe reset alone

@@ -12,6 +12,8 @@ set checks {setup hold}
 if {[info exists ::env(PATHS_CHECKS)]} {
   set checks $::env(PATHS_CHECKS)
 }
+# with PATHS_FAILING set, every failing endpoint is listed in place of the worst few
+set failing [expr {[info exists ::env(PATHS_FAILING)] && $::env(PATHS_FAILING)}]
 set mode_sdc [dict get [dict create func $sdc_file shift $shift_sdc_file] $mode]
 file mkdir $out_dir
 
@@ -49,8 +51,12 @@ set core_period [get_property [get_clocks core_clk] period]
 # full paths per group, then the worst of all groups one line each
 foreach check $checks {
   set side [dict get {setup max hold min} $check]
-  report_checks -path_delay $side -group_path_count $path_count -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 4 > $out_dir/$check.rpt
+  set search [list -path_delay $side -group_path_count $path_count -sort_by_slack]
+  if {$failing} {
+    set search [list -path_delay $side -group_path_count 1000000 -slack_max 0 -sort_by_slack]
+  }
+  report_checks {*}$search -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 4 \
+    > $out_dir/$check.rpt
 
   set worst [worst_slack -$side]
   set list [open $out_dir/$check.tsv w]
@@ -61,8 +67,19 @@ foreach check $checks {
   puts $list "worst\t$worst"
 
   # a later search frees these path ends, so nothing else is timed while they are read
-  set ends [find_timing_paths -path_delay $side -group_path_count $path_count -sort_by_slack]
-  set ends [lrange $ends 0 [expr {$path_count - 1}]]
+  set ends [find_timing_paths {*}$search]
+  if {$failing} {
+    puts $list "tns\t[total_negative_slack -$side]"
+    set failing_ends {}
+    foreach end $ends {
+      if {[get_property $end slack] < 0} {
+        lappend failing_ends $end
+      }
+    }
+    set ends $failing_ends
+  } else {
+    set ends [lrange $ends 0 [expr {$path_count - 1}]]
+  }
   set rank 0
   foreach end $ends {
     set clocks {}

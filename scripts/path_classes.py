@@ -20,6 +20,7 @@ SYNCHRONOUS_CLOCKS = {
 }
 
 HEADER_KEYS = ["corner", "mode", "core_period", "check", "worst"]
+OPTIONAL_KEYS = ["tns"]
 CHECK_TITLES = {"setup": "Setup", "hold": "Hold"}
 
 
@@ -57,7 +58,7 @@ def read_list(path):
             where = f"{path}:{number}"
             if closing is not None:
                 raise PathError(f"{where}: line after the closing count")
-            if fields[0] in HEADER_KEYS and len(fields) == 2:
+            if fields[0] in HEADER_KEYS + OPTIONAL_KEYS and len(fields) == 2:
                 if fields[0] in header:
                     raise PathError(f"{where}: {fields[0]} given twice")
                 header[fields[0]] = fields[1]
@@ -83,6 +84,8 @@ def read_list(path):
     if header["check"] not in CHECK_TITLES:
         raise PathError(f"{path}: unknown check {header['check']}")
     header["worst"] = number_of(header["worst"], path)
+    if "tns" in header:
+        header["tns"] = number_of(header["tns"], path)
     header["core_period"] = number_of(header["core_period"], path)
     return header, paths
 
@@ -259,16 +262,62 @@ def write_case(list_path, netlist, count):
     return text
 
 
+def write_failing(list_path, netlist):
+    """Count a list of every failing endpoint by class, with its worst and total slack."""
+    header, paths = read_list(list_path)
+    if "tns" not in header:
+        raise PathError(f"{list_path}: no tns, so the list is not one of failing endpoints")
+    if any(path["slack"] >= 0 for path in paths):
+        raise PathError(f"{list_path}: a listed endpoint does not fail")
+    total = sum(path["slack"] for path in paths)
+    if abs(total - header["tns"]) > max(1e-3, 1e-6 * len(paths)):
+        raise PathError(f"{list_path}: the listed endpoints sum to {total:.4f} ns, the timer's total is {header['tns']}")
+    if paths and abs(paths[0]["slack"] - header["worst"]) > 2e-6:
+        raise PathError(f"{list_path}: worst slack {header['worst']} differs from the first path's {paths[0]['slack']}")
+    report_path = list_path.with_suffix(".rpt")
+    blocks = read_report(report_path) if paths else []
+
+    side = "max" if header["check"] == "setup" else "min"
+    classes = {}
+    for path in paths:
+        group = report_block(path, blocks, side, report_path)
+        try:
+            kind = classify(path, group, header["mode"], netlist)
+        except PathError as error:
+            raise PathError(f"{list_path}: {error}") from None
+        entry = classes.setdefault(kind, [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] = min(entry[1], path["slack"])
+        entry[2] += path["slack"]
+    rows = [[kind, str(count), f"{worst:.4f}", f"{tns:.3f}"]
+            for kind, (count, worst, tns) in sorted(classes.items(), key=lambda item: item[1][1])]
+    rows.append(["all", str(len(paths)), f"{header['worst']:.4f}", f"{header['tns']:.3f}"])
+
+    title = (f"Failing {header['check']} endpoints, {header['mode']} mode, {header['corner']}, "
+             f"core_clk {header['core_period']:.4f} ns")
+    lines = [title, "=" * len(title), "",
+             f"Every failing endpoint by class, from {list_path.name} and {report_path.name}. "
+             "Written by scripts/path_classes.py.", ""]
+    lines += table(rows, ["Class", "Failing endpoints", "Worst slack (ns)", "Total negative slack (ns)"])
+    text = "\n".join(lines) + "\n"
+    list_path.with_name(list_path.stem + "_failing.rst").write_text(text)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--failing", action="store_true", help="the lists hold every failing endpoint: count them by class")
     parser.add_argument("lists", nargs="+", type=Path, help="path lists (.tsv), each with its full report (.rpt) beside it")
     args = parser.parse_args()
     try:
         netlist = Netlist(args.netlist)
         for list_path in args.lists:
-            print(write_case(list_path, netlist, args.count))
+            if args.failing:
+                print(write_failing(list_path, netlist))
+            else:
+                print(write_case(list_path, netlist, args.count))
     except (PathError, OSError) as error:
         print(f"path_classes: {error}", file=sys.stderr)
         return 1

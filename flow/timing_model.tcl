@@ -3,6 +3,9 @@ source flow/settings.tcl
 # one corner a session: with several loaded, a model takes the slow corner's clock-to-output
 set corner $::env(VIEW_CORNER)
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views_dir $::env(VIEW_DIR)
+}
 set scratch_dir $::env(VIEW_SCRATCH)
 
 read_db $build_dir/final.odb

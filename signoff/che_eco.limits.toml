@@ -81,15 +81,6 @@ figure = "die_area_um2"
 min = 2594000
 max = 2594250
 
-# per round: 2% of the base's 66,282 instances (fill aside) resized, 400 cells added, 1,000 moved
-[[goal]]
-figure = "cells_resized"
-max = 1325
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_moved"
-max = 1000
+# The per-round goals on cells resized (2% of the base's instances), added (400) and moved
+# (1,000) come back with the first round, whose frozen check gives those figures. While the
+# revision is the base's database itself there is no round to count.

@@ -1,18 +1,18 @@
 include = ["signoff/che_eco.limits.toml", "signoff/che_common.toml", "signoff/che_supply.toml"]
 design = "designs/che_eco.json"
 
-# start is the database that the judged round began from: the base for round 1, and the
-# round before it for every later round
+# No timing ECO round has been made: the base, closed at 111.36 MHz, meets 115.2 MHz as
+# routed, so the revision signs the base's routed database and frozen netlist with the
+# revision's constraints. It has no [frozen] table while no round exists, because that check
+# compares a round with its start. The first round brings back [frozen], with the base's
+# routed database as its start, and def and gds of the round's own layout.
 [vars]
 base = "build/che"
-eco = "build/che_eco"
-start = "build/che/final.def"
 
-# the frozen netlist is the base's synthesis result, so equiv proves each round against it
 [files]
 synth = "$base/synth/che.v"
-def = "$eco/final.def"
-gds = "$eco/final.gds"
+def = "$base/final.def"
+gds = "$base/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,9 +22,3 @@ vars = { CORE_MHZ = "115.2" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/che_shift.sdc"]
-
-# the macros' places and the grid's wires are compared with the start by the round script
-[frozen]
-start = "$start"
-keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the 115.2 MHz revision changes only sizes, buffers and places of cells on the routed base"

@@ -132,9 +132,14 @@ did not bring the block down to the requirement's estimate of about
        115.2 MHz with 0.84 ns to spare (ECO round 0), so the second
        revision had nothing to change and was no database of its own. The
        requirement closes the base at 111.36 MHz and makes the raise by ECO
-       rounds on its routed database.
+       rounds on its routed database. Repaired at 111.36 MHz, the base
+       still meets 115.2 MHz as routed, so no round is made and the second
+       revision signs the base's routed database with the 115.2 MHz
+       constraints. The frozen check and the round limits apply from the
+       first round that edits it.
      - setup at both clocks after placement, after the clock tree and after
-       routing in the run record of the closed base
+       routing in the run record of the closed base, and the second
+       revision's sign-off in the release record
        (runs/base_closure.rst), and the records of the ECO rounds
        (runs/eco). The flow's reports give core_clk setup of +1.06 ns at
        111.36 MHz and +0.77 ns at 115.2 MHz after routing (flow

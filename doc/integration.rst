@@ -26,13 +26,17 @@ Revisions
    * - ECO
      - 115.2 MHz
      - 57.6 MHz
-     - timing ECO rounds on the routed base, signed off at 8.6806 ns
+     - the routed base, signed off at 8.6806 ns, with timing ECO rounds
+       where it misses that period
 
 dfe_clk is 20.48 MHz in both. The ECO revision keeps the RTL, netlist
 function, outline, pins, macros, power grid and clock tree of the base. Each
 round resizes at most 2% of the instances, adds at most 400 cells and moves
-at most 1,000, and is proved equivalent to the frozen netlist. Port budgets
-are the same fractions of the clock period in both revisions.
+at most 1,000, and is proved equivalent to the frozen netlist. The base meets
+115.2 MHz as routed, so no round has been made. Both revisions therefore
+deliver the same GDS, LEF, netlist and SPEF, and differ only in their
+constraints and timing models. Port budgets are the same fractions of the
+clock period in both revisions.
 
 Clocks
 ======

@@ -35,13 +35,17 @@ reset.
      - 20.48 MHz (48.8281 ns), asynchronous
      - capture logic and port A of the capture memories
 
-A second revision runs core_clk at 115.2 MHz (8.6806 ns). It is made from the
-routed base by timing ECO rounds, with the RTL, netlist function, outline,
-pins, macros, power grid and clock tree frozen. The RTL is therefore pipelined
-for 8.68 ns, and synthesis works against 8.68 ns. Placement, the clock tree and
-routing repair the base at its own clock and report setup at both clocks, and
-the raise to 115.2 MHz is made by the rounds on the routed base. The base is
-closed and signed off at 8.9799 ns.
+A second revision runs core_clk at 115.2 MHz (8.6806 ns). It keeps the routed
+base with the RTL, netlist function, outline, pins, macros, power grid and
+clock tree frozen, and timing ECO rounds on that database make up for any path
+that misses the new period. The RTL is therefore pipelined for 8.68 ns, and
+synthesis works against 8.68 ns. Placement, the clock tree and routing repair
+the base at its own clock and report setup at both clocks. The base is closed
+and signed off at 8.9799 ns. It meets 115.2 MHz as routed, so no round has
+edited it, and the second revision is the base's routed database and frozen
+netlist, signed off with the 115.2 MHz constraints of both modes. A round, once
+one is needed, starts from that database, and the sign-off's frozen check then
+compares the round with it.
 
 The top-level parameter ``LANES`` (2 or 3, default 2) sets the number of
 lanes. The block is built with LANES = 2, because LANES = 3 lies further from
@@ -765,8 +769,8 @@ Setup is timed at slow_1p08V_125C, and hold at slow_1p08V_125C and
 fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets. The
 constraints take core_clk as a frequency from CORE_MHZ, and axil_clk follows
 at twice the period. Synthesis sets it to 115.2 MHz. The layout stages and the
-sign-off of the base keep the default of 111.36 MHz, and the ECO rounds and
-their sign-off set 115.2 MHz.
+sign-off of the base keep the default of 111.36 MHz, and the second
+revision's sign-off, its views and any ECO round set 115.2 MHz.
 
 core_clk and axil_clk
 ---------------------

@@ -67,7 +67,9 @@ own at its centre::
   place: 4 tie cells and 1585 buffers behind them replaced by 1671 tie cells beside their loads
 
 That is 1,671 tie cells and no buffers (12,127 um2). The new nets are kept out of
-repair; the tie cells at SRAM pins hold up to 8 pins each instead of one.
+repair; the tie cells at SRAM pins hold up to 8 pins each instead of one. Release 1.2
+forms the groups again after legalization, with the tie cell's place in the reach,
+which gives 1,269 tie cells (runs/tie_cells.rst).
 
 Port diodes. With a 1,000 um wire on every input pin, the stricter antenna deck
 flagged four input buffers of the release 1.0 layout (s_axil_awaddr[11] and [4],

@@ -82,10 +82,13 @@ puts "route: $diodes diodes at the SRAMs"
 # as well: one for each input with a gate behind it, clocks and resets included. Each is
 # fixed on the free site nearest its pin, across the pin's track, so that the router joins
 # it on the pin's own layer before it reaches a gate. A diode beside the gate was often
-# joined one metal higher, and the stricter antenna deck does not count it there.
+# joined one metal higher, and the stricter antenna deck does not count it there. The
+# pins of an edge stand closer than the rows, so each row offers several places side by
+# side, or the last diodes of a crowded edge end a hundred microns from their pins.
 set sram_diodes $diodes
 set unprotected {}
 set diode_access [[$diode_master findMTerm $diode_pin] getBBox]
+set diode_columns 8
 set taken {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -103,10 +106,13 @@ foreach bterm [$block getBTerms] {
     set pitch [$row getSpacing]
     set span [expr {([$box xMax] - [$box xMin] - [$diode_master getWidth]) / $pitch}]
     set column [expr {round(double([$pin xCenter] - [$diode_access xCenter] - [$box xMin]) / $pitch)}]
-    set column [expr {min(max($column, 0), $span)}]
-    set x [expr {[$box xMin] + $column * $pitch}]
-    set distance [expr {abs($x + [$diode_access xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-    lappend spots [list $distance $x [$box yMin] [$row getOrient]]
+    set step [expr {int(ceil(double([$diode_master getWidth]) / $pitch))}]
+    for {set offset -$diode_columns} {$offset <= $diode_columns} {incr offset} {
+      set place [expr {min(max($column + $offset * $step, 0), $span)}]
+      set x [expr {[$box xMin] + $place * $pitch}]
+      set distance [expr {abs($x + [$diode_access xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+      lappend spots [list $distance $x [$box yMin] [$row getOrient]]
+    }
   }
   foreach spot [lsort -real -index 0 $spots] {
     lassign $spot distance x y orient

@@ -81,7 +81,13 @@ its pin across the pin's track, so the router joins it on the pin's layer first 
 of 147 ports; the other 10 reach their gate only on Metal4 or Metal5, above the
 diode). ``scripts/antenna_probe.py`` (``make antenna-probe``) runs the deck with those
 wires. It failed on the release 1.0 GDS (4 cells) and on the new outline before the
-change (5 cells), and passes on this run's GDS.
+change (5 cells), and passes on this run's GDS. Each row offered one place only, at the
+column nearest the pin, and the west pins stand closer than the rows, so the diodes of
+s_axis_tvalid and s_axis_tuser stood 131 and 126 um from their pins. On the layout of
+release 1.2 with regrouped tie cells the router joined s_axis_tuser's diode only on
+Metal4, and the probe failed on its input buffer (ratio 646 on Metal3). Since then each
+row offers eight places on either side, and every port diode lies within 10 um of its
+pin (runs/release_1.2.rst).
 
 Figures
 =======

@@ -165,7 +165,8 @@ index and antenna at a time, and the bench was built with that copy.
      - without them
      - all ten runs passed
 
-The last sign-off draw gave 27 of 30 and 18 of 20, with the survivors 6, 15,
-19, 108 and 109, and none of its mutants lay on an index that the new cases add.
-The draw has not yet been run with the new cases, and its figures are to be
-given after the change.
+The drawn mutant set is unchanged. With the new cases, the record run of
+release 1.2 (``make signoff --record`` from a clean checkout of f8fd611) gave 27
+of 30 and 18 of 20, with the same survivors 6, 15, 19, 108 and 109, and
+coverage of 99.5% of lines and 99.1% of branches, as before. None of the drawn
+mutants lies on an index that the new cases add.

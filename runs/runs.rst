@@ -122,3 +122,35 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the closed base
      - 0
      - 1,045,084 (66,274 cells)
+   * - `Tie nets regrouped <tie_cells.rst>`_ after legalization, make signoff at f8fd611 with --record
+     - che SIGNOFF PASS, che_eco SIGNOFF PASS (the base's database at 115.2 MHz); the own long-wire antenna probe failed on s_axis_tuser
+     - +1.108 at 8.9799, +0.817 at 8.68055
+     - 0
+     - +0.058 (shift, fast)
+     - as the closed base
+     - 0 (with the kit's extra rules)
+     - 1,037,483 (65,498 cells)
+   * - `Port diodes <release_1.2.rst>`_ side by side in each row, layout check on the flow's database
+     - sign-off slack, electrical, placement and antenna passed
+     - +1.132 at 8.9799
+     - 0
+     - +0.073
+     - as above
+     - not run
+     - 1,037,634 (65,495 cells)
+   * - `Release 1.2 <release_1.2.rst>`_, make signoff at 3af4529 with --release
+     - che SIGNOFF PASS, che_eco SIGNOFF PASS, every own check passed
+     - +1.132 at 8.9799, +0.841 at 8.68055
+     - 0
+     - +0.073 (fast)
+     - as the closed base
+     - 0
+     - 1,037,634 (65,495 cells)
+   * - `Faster clocks <paths/faster_clocks.rst>`_, the release's routed base timed by the flow
+     - timing only
+     - +0.333 at 8.1380, +0.017 at 7.8125 (flow's parasitics); -0.002 at 7.8125 on sign-off's
+     - 0; -0.002 on sign-off's (1 endpoint)
+     - +0.094 (fast)
+     - n/a
+     - n/a
+     - as release 1.2

@@ -3,17 +3,17 @@ Hold, func mode, fast_1p32V_m40C, core_clk 8.9799 ns
 
 The 10 worst hold paths, one per endpoint, from hold.tsv and hold.rpt. Written by scripts/path_classes.py.
 
-====  ============================================  ==============================================  ====================  ==========
-Rank  Start                                         End                                             Class                 Slack (ns)
-====  ============================================  ==============================================  ====================  ==========
-1     ``u_estimator.out_din0[2]$_DFF_PP0_/Q``       ``u_out0.u_macro/A_DIN[2]``                     into SRAM             0.0972
-2     ``u_estimator.acc_din0[9]$_DFF_PP0_/Q``       ``u_acc0.u_macro/A_DIN[9]``                     into SRAM             0.1025
-3     ``u_estimator.acc_din1[5]$_DFF_PP0_/Q``       ``u_acc1.u_macro/A_DIN[5]``                     into SRAM             0.1029
-4     ``u_estimator.out_din0[6]$_DFF_PP0_/Q``       ``u_out0.u_macro/A_DIN[6]``                     into SRAM             0.1031
-5     ``s_axis_tdata[46]``                          ``u_cap1.u_macro/A_DIN[14]``                    into SRAM             0.1057
-6     ``u_sequencer.event_pulse[4]$_SDFF_PP0_/Q``   ``u_regbank.stall_count[4]$_DFFE_PP0P_/D``      core_clk to axil_clk  0.1077
-7     ``u_sequencer.event_pulse[2]$_SDFF_PP0_/Q``   ``u_regbank.drop_long_count[0]$_DFFE_PP0P_/D``  core_clk to axil_clk  0.1093
-8     ``u_sequencer.mem_rdata[14]$_SDFFE_PP0P_/Q``  ``u_regbank.access_rdata[14]$_DFFE_PP0P_/D``    core_clk to axil_clk  0.1095
-9     ``u_sequencer.event_pulse[4]$_SDFF_PP0_/Q``   ``u_regbank.stall_count[1]$_DFFE_PP0P_/D``      core_clk to axil_clk  0.1096
-10    ``u_sequencer.mem_rdata[7]$_SDFFE_PP0P_/Q``   ``u_regbank.access_rdata[7]$_DFFE_PP0P_/D``     core_clk to axil_clk  0.1106
-====  ============================================  ==============================================  ====================  ==========
+====  ========================================  ============================  =========  ==========
+Rank  Start                                     End                           Class      Slack (ns)
+====  ========================================  ============================  =========  ==========
+1     ``u_estimator.out_din1[17]$_DFF_PP0_/Q``  ``u_out1.u_macro/A_DIN[17]``  into SRAM  0.0734
+2     ``u_estimator.out_din0[27]$_DFF_PP0_/Q``  ``u_out0.u_macro/A_DIN[27]``  into SRAM  0.0804
+3     ``u_estimator.out_din0[26]$_DFF_PP0_/Q``  ``u_out0.u_macro/A_DIN[26]``  into SRAM  0.0896
+4     ``u_estimator.out_din1[8]$_DFF_PP0_/Q``   ``u_out1.u_macro/A_DIN[8]``   into SRAM  0.0957
+5     ``u_estimator.out_din1[6]$_DFF_PP0_/Q``   ``u_out1.u_macro/A_DIN[6]``   into SRAM  0.0958
+6     ``u_estimator.out_din0[8]$_DFF_PP0_/Q``   ``u_out0.u_macro/A_DIN[8]``   into SRAM  0.1001
+7     ``u_estimator.out_din1[10]$_DFF_PP0_/Q``  ``u_out1.u_macro/A_DIN[10]``  into SRAM  0.1018
+8     ``u_estimator.out_din1[28]$_DFF_PP0_/Q``  ``u_out1.u_macro/A_DIN[28]``  into SRAM  0.1023
+9     ``u_estimator.out_din1[31]$_DFF_PP0_/Q``  ``u_out1.u_macro/A_DIN[31]``  into SRAM  0.1041
+10    ``u_estimator.out_din1[9]$_DFF_PP0_/Q``   ``u_out1.u_macro/A_DIN[9]``   into SRAM  0.1045
+====  ========================================  ============================  =========  ==========

@@ -2,6 +2,9 @@
 ECO round 0
 =============
 
+Since release 1.2 the revision signs the base's routed database with no frozen table,
+and the rows of the pending list named below are removed (runs/eco/base_database.rst).
+
 Round 0 times the routed base unchanged at 115.2 MHz with the revision's configuration
 ``signoff/che_eco.toml``. The base is now repaired at its own clock, 111.36 MHz, in
 placement, clock tree and routing (runs/base_closure.rst), so that the revision is made

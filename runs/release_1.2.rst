@@ -52,9 +52,10 @@ Runs
    * - ``make signoff --release`` at 3af4529, clean checkout, 69 min
      - che and che_eco SIGNOFF PASS (30 passed each), every own check passed
      - this release
-   * - ``make signoff --record`` at 3af4529, clean checkout
-     - see the last section
-     -
+   * - ``make signoff --record`` at 3af4529, clean checkout, 80 min
+     - che and che_eco SIGNOFF PASS (29 passed each), DRC with the kit's extra rules 0 on
+       both, every own check passed
+     - ``runs/signoff.csv`` renewed with the release layout's figures
 
 The probe's failure at f8fd611 came from the port diodes. Each row offered one place,
 at the column nearest the pin, and the west pins stand closer than the rows, so the
@@ -123,7 +124,7 @@ Figures of the release run unless named otherwise.
      - 0, clean, 0
    * - DRC with the kit's extra rules
      - clean
-     - 0 of 862 rules (record run at f8fd611)
+     - 0, 862 rules (record run at 3af4529, same layout)
      - 0 (same run)
    * - Coverage, mutants
      - 90%; 85% and 70%
@@ -207,10 +208,21 @@ Open
 - 448 of 24,785 compare points of the rtl check rest on random cycles.
 - LANES = 3 has bench runs only.
 - The release run leaves out the kit's extra DRC rules, as the command does for a block
-  of over 10,000 cells. They ran in the record run at f8fd611, whose layout differs from
-  the release only in the places of the port diodes and the wires near them.
+  of over 10,000 cells. They ran in the record runs at f8fd611 and at the release commit
+  itself, with 0 violations on both revisions.
 
 Record run at the release commit
 ================================
 
-Pending at the time of writing.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 3af4529 took 80 minutes
+and rebuilt the same routed base (DEF sha256 a1db6b26...). It ran the kit's extra DRC
+rules on the release layout::
+
+  PASS  drc          3 of 3 items passed, 4475 s      (ran 862 KLayout rules)
+  SIGNOFF PASS che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS che_eco: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  signoff-base: 8 passed, 0 failed
+  signoff-eco: 5 passed, 0 failed
+  signoff-antennas: 2 passed, 0 failed
+
+Its figures equal the release run's, and ``runs/signoff.csv`` now holds them.

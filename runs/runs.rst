@@ -154,3 +154,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - n/a
      - n/a
      - as release 1.2
+   * - `Release 1.2 <release_1.2.rst>`_ layout, make signoff at 3af4529 with --record
+     - che SIGNOFF PASS, che_eco SIGNOFF PASS, every own check passed
+     - +1.132 at 8.9799, +0.841 at 8.68055
+     - 0
+     - +0.073 (fast)
+     - as the closed base
+     - 0 (with the kit's extra rules)
+     - 1,037,634 (65,495 cells)

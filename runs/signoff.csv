@@ -1,29 +1,29 @@
 name,figure,value
 che,bench_slot_cycles,24087
-che,cell_area_um2,1.03748e+06
+che,cell_area_um2,1.03763e+06
 che,core_area_um2,2.5513e+06
 che,die_area_um2,2.59412e+06
 che,excepted_endpoints,4948
 che,exceptions,14
-che,hold_slack_ns,0.058251
+che,hold_slack_ns,0.073349
 che,max_delays_ns,8
 che,period_ns,8.9799
-che,power_mw,35.6493
-che,setup_slack_ns,1.10771
+che,power_mw,35.6407
+che,setup_slack_ns,1.13157
 che,synth_cells,54942
 che,timed_endpoints,35705
-che,wire_length_um,3.79562e+06
+che,wire_length_um,3.79604e+06
 che_eco,bench_slot_cycles,24084
-che_eco,cell_area_um2,1.03748e+06
+che_eco,cell_area_um2,1.03763e+06
 che_eco,core_area_um2,2.5513e+06
 che_eco,die_area_um2,2.59412e+06
 che_eco,excepted_endpoints,4948
 che_eco,exceptions,14
-che_eco,hold_slack_ns,0.058251
+che_eco,hold_slack_ns,0.073349
 che_eco,max_delays_ns,8
 che_eco,period_ns,8.68055
-che_eco,power_mw,36.6887
-che_eco,setup_slack_ns,0.817259
+che_eco,power_mw,36.6798
+che_eco,setup_slack_ns,0.841125
 che_eco,synth_cells,54942
 che_eco,timed_endpoints,35705
-che_eco,wire_length_um,3.79562e+06
+che_eco,wire_length_um,3.79604e+06

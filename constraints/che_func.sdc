@@ -17,6 +17,11 @@ proc share_of {share period} {
   expr {ceil($share * $period * 10000.0 - 1e-6) / 10000.0}
 }
 
+# bound of the crossings, the resets and scan_in: one core_clk period less its setup
+# uncertainty, rounded down to 0.5 ns, so that held data settles before the synchronized
+# request that qualifies it; never more than 8.0 ns, the bound of the released base
+set async_bound [expr {min(8.0, floor(($core_period - [share_of 0.03 $core_period]) * 2) / 2)}]
+
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -93,19 +98,19 @@ set_input_delay {*}$core_side -min 0 $test_inputs
 
 # scan_en = 0 holds every scan mux on its data input, so scan_in carries nothing here and
 # is bounded rather than timed, with no hold check; scan_out is held low by scan_en
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in]
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports scan_in]
 set_false_path -hold -from [get_ports scan_in]
 
 # the resets are asserted asynchronously and released through a synchronizer in each
 # domain, so their paths are bounded rather than timed, with no hold check
 set reset_inputs [get_ports {core_rst_n axil_rst_n dfe_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $async_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # dfe_clk is asynchronous to core_clk and axil_clk: every crossing goes through a
 # synchronizer or is held data qualified by one, so its delay is bounded rather than
 # timed, with no hold check
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks {core_clk axil_clk}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {core_clk axil_clk}] -to [get_clocks dfe_clk]
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks {core_clk axil_clk}]
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks {core_clk axil_clk}] -to [get_clocks dfe_clk]
 set_false_path -hold -from [get_clocks dfe_clk] -to [get_clocks {core_clk axil_clk}]
 set_false_path -hold -from [get_clocks {core_clk axil_clk}] -to [get_clocks dfe_clk]

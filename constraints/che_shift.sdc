@@ -4,6 +4,15 @@ proc share_of {share period} {
   expr {ceil($share * $period * 10000.0 - 1e-6) / 10000.0}
 }
 
+# the reset bound is the functional one, from the functional core_clk period, so that
+# one layout meets both modes
+set core_mhz 111.36
+if {[info exists ::env(CORE_MHZ)]} {
+  set core_mhz $::env(CORE_MHZ)
+}
+set core_period [expr {round(2e7 / $core_mhz) / 2e4}]
+set async_bound [expr {min(8.0, floor(($core_period - [share_of 0.03 $core_period]) * 2) / 2)}]
+
 # clocks
 # the tester drives all three clock ports at 25 MHz with one phase, and the chains pass
 # from one clock tree to another through lockup latches, so the three clocks are timed
@@ -80,5 +89,5 @@ set_output_delay {*}$core_side -min 0 [get_ports scan_out]
 # the tester holds the resets still while it shifts, and each reaches the clear pins of
 # its whole domain past the synchronizers, so its paths are bounded with no removal check
 set reset_inputs [get_ports {core_rst_n axil_rst_n dfe_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $async_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -91,6 +91,8 @@ proc scaled_rules {corner scale} {
 }
 
 proc extract_corners {} {
+  extract_parasitics -ext_model_file $::rcx_rules_file
+  write_spef $::round_dir/final.spef
   foreach {corner scale scenes} $::corner_extraction {
     extract_parasitics -ext_model_file [scaled_rules $corner $scale]
     set spef $::round_dir/final_$corner.spef
@@ -98,6 +100,24 @@ proc extract_corners {} {
     foreach scene $scenes {
       read_spef -corner $scene $spef
     }
+  }
+}
+
+# sign-off's parasitics of the start, one file a corner, by the kit's corner names
+set signoff_corners {
+  slow slow_1p08V_125C
+  shift_slow slow_1p08V_125C
+  fast fast_1p32V_m40C
+  shift_fast fast_1p32V_m40C
+}
+
+proc read_signoff_parasitics {dir} {
+  foreach {scene corner} $::signoff_corners {
+    set spef $dir/$corner.spef
+    if {![file exists $spef]} {
+      error "eco: no sign-off parasitics $spef"
+    }
+    read_spef -corner $scene $spef
   }
 }
 
@@ -114,9 +134,24 @@ proc report_round {stage} {
   report_tns -min
 }
 
+# the start on the flow's own extraction, then on sign-off's parasitics where make names
+# them: the edits are chosen on the latter, and the two reports give the timers' gap
 extract_corners
-with_output_to_variable start_report {report_round start}
-puts $start_report
+with_output_to_variable start_flow_report {report_round start_flow}
+puts $start_flow_report
+set start_flow_worst [list [worst_slack -max] [worst_slack -min]]
+set signoff_spef_dir ""
+if {[info exists ::env(ECO_SIGNOFF_SPEF)] && $::env(ECO_SIGNOFF_SPEF) ne ""} {
+  set signoff_spef_dir $::env(ECO_SIGNOFF_SPEF)
+}
+set start_report ""
+if {$signoff_spef_dir ne ""} {
+  read_signoff_parasitics $signoff_spef_dir
+  with_output_to_variable start_report {report_round start}
+  puts $start_report
+  puts [format "eco: timer gap at the start, flow less sign-off parasitics: setup %+.4f ns, hold %+.4f ns" \
+    [expr {[lindex $start_flow_worst 0] - [worst_slack -max]}] [expr {[lindex $start_flow_worst 1] - [worst_slack -min]}]]
+}
 
 # snapshots of places and connections, to find what the edits touched
 proc places {} {
@@ -161,6 +196,105 @@ proc swap_pins {instance first second} {
   $first_iterm connect $second_net
   $second_iterm connect $first_net
 }
+
+# sizing along every path under the guard band, worst path first: each cell on it, slowest
+# stage first, takes the next larger drive of its own family where that raises the path's
+# slack and leaves the worst slack no lower; registers, clock cells, ties and diodes stay
+proc size_up_paths {guard_band limit} {
+  set sized [dict create]
+  for {set pass 1} {$pass <= 3 && [dict size $sized] < $limit} {incr pass} {
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -slack_max $guard_band -sort_by_slack]
+    set kept 0
+    foreach end $ends {
+      set end_pin [get_property $end endpoint]
+      set stages {}
+      set previous ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
+        }
+        set previous $arrival
+      }
+      foreach stage [lsort -real -decreasing -index 0 $stages] {
+        if {[get_property $end_pin slack_max] >= $guard_band || [dict size $sized] >= $limit} {
+          break
+        }
+        set cell [get_cells -of_objects [get_pins [lindex $stage 1]]]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]
+            || [string match clkbuf_* $name] || ![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive]
+            || $family in {sg13g2_tiehi sg13g2_tielo sg13g2_antennanp}} {
+          continue
+        }
+        set larger {}
+        foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+          set candidate [get_property $lib_cell name]
+          if {[regexp "^${family}_(\\d+)\$" $candidate -> size] && $size > $drive && $candidate ni $::dont_use_cells} {
+            lappend larger [list $size $candidate]
+          }
+        }
+        foreach option [lsort -unique -integer -index 0 $larger] {
+          set end_before [get_property $end_pin slack_max]
+          set worst_before [worst_slack -max]
+          replace_cell $cell [lindex $option 1]
+          if {[get_property $end_pin slack_max] > $end_before + 0.001 && [worst_slack -max] >= $worst_before - 1e-6} {
+            dict set sized $name [lindex $option 1]
+            incr kept
+            break
+          }
+          replace_cell $cell $master
+        }
+      }
+    }
+    puts "size_up_paths: pass $pass, [llength $ends] paths under $guard_band ns, $kept cells sized up"
+    if {$kept == 0} {
+      break
+    }
+  }
+  puts "size_up_paths: [dict size $sized] cells sized up, worst setup slack [worst_slack -max] ns"
+}
+
+# endpoints under a slack, setup in the slow scene, by class and by the unit that holds them
+proc endpoint_class {end} {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  if {[get_property $start is_port]} {
+    return "input port"
+  }
+  if {[get_property $finish is_port]} {
+    return "output port"
+  }
+  set start_cell [get_property [get_property $start instance] ref_name]
+  if {[string match RM_IHPSG13_* $start_cell]} {
+    return "SRAM read"
+  }
+  return "register to register"
+}
+
+proc endpoint_unit {end} {
+  regsub {\$.*$} [lindex [split [get_full_name [get_property $end endpoint]] /] 0] {} register
+  set dot [string last . $register]
+  return [expr {$dot < 0 ? "top" : [string range $register 0 [expr {$dot - 1}]]}]
+}
+
+proc report_endpoints_under {stage limit} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -slack_max $limit -sort_by_slack]
+  set counts [dict create]
+  foreach end $ends {
+    dict incr counts "[endpoint_class $end]\t[endpoint_unit $end]"
+  }
+  puts "$stage: [llength $ends] setup endpoints in slow under $limit ns"
+  dict for {key count} $counts {
+    puts "$stage: under $limit ns\t$count\t$key"
+  }
+  return [llength $ends]
+}
+
+set near_slack 0.1
+report_endpoints_under start $near_slack
 
 set resized {}
 set added {}
@@ -260,6 +394,13 @@ if {[llength $edits] == 0} {
   check_placement -verbose
 
   detailed_route -output_drc $round_dir/route_drc.rpt -verbose 1
+
+  # rerouted nets can break the antenna rules again, so repair and route until none is left
+  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas [lindex $antenna_cell 0] -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $round_dir/route_drc_$pass.rpt -verbose 1
+  }
   check_wiring
 }
 
@@ -277,6 +418,7 @@ if {[llength $edits] > 0} {
 }
 with_output_to_variable round_report {report_round round}
 puts $round_report
+report_endpoints_under round $near_slack
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 

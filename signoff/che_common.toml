@@ -72,15 +72,3 @@ reason = "asynchronous assertion, release through two flops of axil_clk"
 [[retimed]]
 registers = ["u_estimator.keep", "u_estimator.out_din0", "u_estimator.out_din1"]
 reason = "the rtl check reads the unpacked array keep [2][LANES] as two words with lane 0 in the top bit, while synthesis names each bit by its element, so the lanes of keep pair crossed, and out_din0 and out_din1, which read keep, differ with them; synthesis keeps all 68 registers as written, and the flow's equivalence proof of the netlist against the RTL passes"
-
-# The power check takes an SRAM's read at P(MEN) x P(REN), as if the two enables were
-# independent, while the wrappers raise REN only with MEN, so it counts about a third of
-# the macros' access power. What it leaves out is added per instance, from the typical
-# Liberty's read and write energies at the workload's access rates: the run record of the
-# closed base gives the arithmetic.
-[power]
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.8850
-macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.9065
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.8526
-macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.0167
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.3956

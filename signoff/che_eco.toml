@@ -22,3 +22,12 @@ vars = { CORE_MHZ = "115.2" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/che_shift.sdc"]
+
+# SRAM access power that the power check leaves out, as for the base (signoff/che.toml),
+# at 115.2 MHz: the core's ports scale with the clock, CAP port A stays at 20.48 MHz
+[power]
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.9146
+macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.9378
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.8820
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.0173
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.4092

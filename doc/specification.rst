@@ -47,6 +47,14 @@ netlist, signed off with the 115.2 MHz constraints of both modes. A round, once
 one is needed, starts from that database, and the sign-off's frozen check then
 compares the round with it.
 
+A third revision is a speed grade at 128 MHz (7.8125 ns, 100 times the chip
+rate), made from the same routed base by timing ECO rounds under the same
+freeze. Round 1 starts from the base's routed database and each later round
+from the one before it. A round is timed on the sign-off extraction of its
+start, sizes cells only, keeps every other cell where it stands, and reroutes
+the nets whose pins changed. The grade's sign-off signs the last round, and its
+frozen check compares that round with its start.
+
 The top-level parameter ``LANES`` (2 or 3, default 2) sets the number of
 lanes. The block is built with LANES = 2, because LANES = 3 lies further from
 32,000 cells (see Size).
@@ -738,27 +746,31 @@ Clocks and crossings
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 16 12 28
+   :widths: 12 14 14 14 14 10 22
 
    * - Clock
      - Period, base
      - Period, ECO
+     - Period, 128 MHz grade
      - Setup uncertainty
      - Hold uncertainty
      - Enters
    * - core_clk
      - 8.9799 ns
      - 8.6806 ns
+     - 7.8125 ns
      - 3% of period
      - 50 ps
      - south, at the pin gap
    * - axil_clk
      - 17.9598 ns
      - 17.3611 ns
+     - 15.625 ns
      - 3% of period
      - 50 ps
      - south, at the pin gap
    * - dfe_clk
+     - 48.8281 ns
      - 48.8281 ns
      - 48.8281 ns
      - 3% of period
@@ -769,8 +781,9 @@ Setup is timed at slow_1p08V_125C, and hold at slow_1p08V_125C and
 fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets. The
 constraints take core_clk as a frequency from CORE_MHZ, and axil_clk follows
 at twice the period. Synthesis sets it to 115.2 MHz. The layout stages and the
-sign-off of the base keep the default of 111.36 MHz, and the second
-revision's sign-off, its views and any ECO round set 115.2 MHz.
+sign-off of the base keep the default of 111.36 MHz, the second revision's
+sign-off, its views and any of its ECO rounds set 115.2 MHz, and the 128 MHz
+grade's rounds, sign-off and views set 128 MHz in both modes.
 
 core_clk and axil_clk
 ---------------------
@@ -803,9 +816,11 @@ synchronizers (che_sync). len and seq cross as held data beside req. busy,
 core_ready and capture_active cross as levels. The core learns of a dfe reset
 only from capture_active. Every path between dfe_clk and the other two
 clocks ends at a synchronizer's first stage or at a held-data register. Such
-paths, and the paths from the reset pins, are bounded to 8.0 ns without clock
-latency and have no hold check. The bound is under one core_clk period, so
-held data settles before the synchronized request that qualifies it.
+paths, and the paths from the reset pins and from scan_in, are bounded without
+clock latency and have no hold check. The bound is one core_clk period less its
+setup uncertainty, rounded down to 0.5 ns and never above 8.0 ns, so held data
+settles before the synchronized request that qualifies it. It is 8.0 ns for the
+base and the 115.2 MHz revision, as released, and 7.5 ns at 128 MHz.
 
 Clock tree and gating
 ---------------------
@@ -916,12 +931,12 @@ load takes 955 shift cycles, 38 us at 25 MHz.
 In shift mode scan_en and test_mode are 1, and the tester drives all three
 clock ports at 40 ns with one phase, so the shift constraints time the three
 clocks together. test_mode bypasses the reset synchronizers, so the reset
-pins must be held high. Their paths are bounded to 8.0 ns with no hold check,
-as in functional mode. scan_en enables every clock gate through its SCE pin.
+pins must be held high. Their paths are bounded as in functional mode, with
+the functional core_clk's bound and no hold check. scan_en enables every clock gate through its SCE pin.
 
 In functional mode scan_en and test_mode are 0, and the constraints hold them
-there by case analysis. scan_in and scan_out are bounded to 8.0 ns with no
-hold check. In the RTL scan_in is unused and scan_out is tied to 0. The
+there by case analysis. scan_in is bounded like the crossings (see dfe_clk),
+with no hold check, and scan_out is held low by scan_en. In the RTL scan_in is unused and scan_out is tied to 0. The
 layout connects them to the chains.
 
 The memories are not scanned and their BIST ports are tied off. Their read
@@ -1146,35 +1161,44 @@ in the PDK's Liberty, for a clock slew of about 0.17 ns and a load of about
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
    * - core_clk
      - 111.36 MHz
      - 115.2 MHz
+     - 128 MHz
    * - Period
      - 8.9799 ns
      - 8.6806 ns
+     - 7.8125 ns
    * - Setup uncertainty
      - 0.2694 ns
      - 0.2604 ns
+     - 0.2344 ns
    * - Clock to Q (estimate)
+     - 0.47 ns
      - 0.47 ns
      - 0.47 ns
    * - Setup (estimate)
      - 0.30 ns
      - 0.30 ns
+     - 0.30 ns
    * - Left for logic and wires
      - 7.94 ns
      - 7.65 ns
+     - 6.81 ns
    * - The same before the 5% late derate
      - 7.56 ns
      - 7.29 ns
+     - 6.48 ns
    * - core_clk to axil_clk, left for logic and wires
      - 7.52 ns
      - 7.24 ns
+     - 6.42 ns
    * - axil_clk to core_clk, left for logic and wires
      - 7.79 ns
      - 7.50 ns
+     - 6.66 ns
 
 SRAM read path
 --------------
@@ -1187,38 +1211,44 @@ it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 22 22
+   :widths: 16 16 16 18 18 16
 
    * - Macro
      - Access, slow corner
      - With 5% derate
      - Margin at 111.36 MHz
      - Margin at 115.2 MHz
+     - Margin at 128 MHz
    * - CAP (port B)
      - 6.56 ns
      - 6.89 ns
      - 1.52 ns
      - 1.23 ns
+     - 0.39 ns
    * - GRAM
      - 6.40 ns
      - 6.72 ns
      - 1.69 ns
      - 1.40 ns
+     - 0.56 ns
    * - ACC
      - 5.27 ns
      - 5.53 ns
      - 2.88 ns
      - 2.59 ns
+     - 1.75 ns
    * - PINV
      - 5.16 ns
      - 5.42 ns
      - 2.99 ns
      - 2.70 ns
+     - 1.86 ns
    * - OUT
      - 5.13 ns
      - 5.39 ns
      - 3.02 ns
      - 2.73 ns
+     - 1.89 ns
 
 Access times are the PDK's Liberty figures for a light load, and the margins
 are estimates until the routed design is extracted. The macro inputs need up
@@ -1236,14 +1266,18 @@ block after the external delay and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 18 19 19
+   :widths: 22 13 13 13 13 13 13
 
    * - Interface
      - External delay
      - Inside, base
      - External delay, ECO
      - Inside, ECO
+     - External delay, 128 MHz
+     - Inside, 128 MHz
    * - Samples (dfe_clk, 45%)
+     - 21.97 ns
+     - 25.39 ns
      - 21.97 ns
      - 25.39 ns
      - 21.97 ns
@@ -1253,18 +1287,24 @@ block after the external delay and the setup uncertainty.
      - 4.67 ns
      - 3.91 ns
      - 4.51 ns
+     - 3.52 ns
+     - 4.06 ns
    * - AXI4-Lite and irq (axil_clk, 40%)
      - 7.18 ns
      - 10.24 ns
      - 6.94 ns
      - 9.90 ns
+     - 6.25 ns
+     - 8.91 ns
    * - Test in shift (40 ns, 40%)
+     - 16.0 ns
+     - 22.8 ns
      - 16.0 ns
      - 22.8 ns
      - 16.0 ns
      - 22.8 ns
 
 The result port is the tightest. Its outputs come straight from registers
-placed at the east edge, so the 4.51 ns holds the clock insertion delay,
+placed at the east edge, so the 4.06 ns at 128 MHz holds the clock insertion delay,
 clock to Q and a short wire. m_axis_tready reaches the output registers
 through one level of enable logic.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The channel estimator is delivered as one hard block, ``che``, in two
+The channel estimator is delivered as one hard block, ``che``, in three
 revisions with the same outline, pins and power grid. The top level connects
 it to the digital front-end (sample stream), the joint detector (result
 stream) and the register interconnect (AXI4-Lite). The ports and their
@@ -28,15 +28,24 @@ Revisions
      - 57.6 MHz
      - the routed base, signed off at 8.6806 ns, with timing ECO rounds
        where it misses that period
+   * - 128 MHz speed grade
+     - 128 MHz
+     - 64 MHz
+     - two timing ECO rounds on the routed base, signed off at 7.8125 ns
 
 dfe_clk is 20.48 MHz in both. The ECO revision keeps the RTL, netlist
 function, outline, pins, macros, power grid and clock tree of the base. Each
 round resizes at most 2% of the instances, adds at most 400 cells and moves
 at most 1,000, and is proved equivalent to the frozen netlist. The base meets
-115.2 MHz as routed, so no round has been made. Both revisions therefore
+115.2 MHz as routed, so no round has been made. These two revisions therefore
 deliver the same GDS, LEF, netlist and SPEF, and differ only in their
-constraints and timing models. Port budgets are the same fractions of the
-clock period in both revisions.
+constraints and timing models. The 128 MHz speed grade is made under the same
+freeze and limits by two rounds that size 12 cells in all, so its GDS, netlist
+and SPEF are its own, while its LEF and pins equal the base's. The flow's timer
+finds that its layout also meets 111.36 and 115.2 MHz. Port budgets are the same fractions of the clock
+period in every revision. The crossing, reset and scan_in bounds are 8.0 ns
+in the base and the 115.2 MHz revision and 7.5 ns in the speed grade, one
+core_clk period less its setup uncertainty, rounded down to 0.5 ns.
 
 Clocks
 ======
@@ -183,8 +192,8 @@ The Makefile builds each view from a clean checkout, for each revision.
    * - GDS
      - full layout, standard cells and macros merged
    * - LEF
-     - abstract with outline, pins and blockages, the same for both
-       revisions
+     - abstract with outline, pins and blockages, the same for every
+       revision
    * - Liberty
      - timing model of the block at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written with only its own corner loaded and
@@ -198,7 +207,8 @@ The Makefile builds each view from a clean checkout, for each revision.
    * - SDC
      - the block's functional and shift-mode constraints; the functional
        constraints take core_clk from CORE_MHZ (111.36 by default), and the
-       ECO revision's copy sets it to 115.2 ahead of them
+       ECO revision's copy sets it to 115.2 ahead of them; the speed grade's
+       copies of both modes set it to 128, since the bounds follow it
    * - Pin order
      - every pin with its edge, order, layer, width and centre (section Pin
-       order), the same for both revisions
+       order), the same for every revision

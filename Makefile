@@ -236,9 +236,11 @@ CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_st
   $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
 
+SCAN_DIR ?= build/scan
+
 scan-sim: $(SIM_NETLIST)
-	python3 tests/scan/scan_chains.py --netlist $< --plusargs build/scan/chains.args
-	@$(call simulate,build/scan/shift.log,scan_shift_tb,$(CELL_MODELS) $< tests/scan/scan_shift_tb.sv,build/scan/chains.args)
+	python3 tests/scan/scan_chains.py --netlist $< --plusargs $(SCAN_DIR)/chains.args
+	@$(call simulate,$(SCAN_DIR)/shift.log,scan_shift_tb,$(CELL_MODELS) $< tests/scan/scan_shift_tb.sv,$(SCAN_DIR)/chains.args)
 
 # both runs report before either fails
 xprop-sim: $(SIM_NETLIST)
@@ -367,8 +369,8 @@ ECO_SIGNED := $(if $(ECO_EDIT_ROUNDS),$(ECO),$(BUILD))
 define eco_round
 $(ECO_DIGESTS)/round_$(1): FORCE
 	@mkdir -p $(ECO_DIGESTS)
-	@{ sha256sum eco/round_$(1).tcl $(ECO_INPUTS); echo "core_clk $(ECO_CORE_MHZ) MHz"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { sha256sum eco/round_$(1).tcl $(ECO_INPUTS); echo "core_clk $(ECO_CORE_MHZ) MHz"; } > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(addprefix $(ECO)/round_$(1)/final.,odb def v): export ECO_START := $(2)/final.odb
 $(addprefix $(ECO)/round_$(1)/final.,odb def v): export ECO_EDITS := eco/round_$(1).tcl
@@ -483,8 +485,8 @@ SPEED_DIGESTS := $(SPEED)/digests
 define speed_round
 $(SPEED_DIGESTS)/round_$(1): FORCE
 	@mkdir -p $(SPEED_DIGESTS)
-	@{ sha256sum eco/che_128/round_$(1).tcl $(ECO_INPUTS); echo "core_clk $(SPEED_MHZ) MHz"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); { sha256sum eco/che_128/round_$(1).tcl $(ECO_INPUTS); echo "core_clk $(SPEED_MHZ) MHz"; } > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(addprefix $(SPEED)/round_$(1)/final.,odb def v): export ECO_START := $(2)/final.odb
 $(addprefix $(SPEED)/round_$(1)/final.,odb def v): export ECO_SIGNOFF_SPEF := $(2)/signoff_timing/parasitics
@@ -616,7 +618,7 @@ speed-clocks:
 
 SPEED_STEPS := speed-views signoff-speed-run speed-check speed-paths speed-clocks \
   "check-pin-order PIN_ORDER_DEF=$(SPEED)/final.def" "check-floorplan FLOORPLAN_DEF=$(SPEED)/final.def" \
-  "scan-sim SIM_NETLIST=$(SPEED)/final.v"
+  "scan-sim SIM_NETLIST=$(SPEED)/final.v SCAN_DIR=$(SPEED)/scan"
 
 signoff-speed-steps:
 	$(call run_steps,$(SPEED_STEPS))

@@ -341,10 +341,15 @@ signoff-eco:
 signoff-antennas:
 	$(call run_steps,antenna-strict antenna-probe)
 
-# both antenna decks take half an hour on one thread each, so they run beside the sign-off runs
+# both antenna decks take half an hour on one thread each, so they run beside the sign-off runs.
+# Three sign-off runs at once ran out of memory on 48 GB, so the speed grade's rounds run
+# beside the first two, and its sign-off after them.
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory -j 4 signoff-base signoff-eco signoff-antennas signoff-speed
+	@status=0; \
+	$(MAKE) --no-print-directory -j 4 signoff-base signoff-eco signoff-antennas speed || status=1; \
+	$(MAKE) --no-print-directory signoff-speed || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

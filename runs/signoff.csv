@@ -13,6 +13,20 @@ che,setup_slack_ns,1.13157
 che,synth_cells,54942
 che,timed_endpoints,35705
 che,wire_length_um,3.79604e+06
+che_128,bench_slot_cycles,24084
+che_128,cell_area_um2,1.03774e+06
+che_128,core_area_um2,2.5513e+06
+che_128,die_area_um2,2.59412e+06
+che_128,excepted_endpoints,4948
+che_128,exceptions,14
+che_128,hold_slack_ns,0.073345
+che_128,max_delays_ns,7.5
+che_128,period_ns,7.8125
+che_128,power_mw,40.9127
+che_128,setup_slack_ns,0.075294
+che_128,synth_cells,54942
+che_128,timed_endpoints,35705
+che_128,wire_length_um,3.79611e+06
 che_eco,bench_slot_cycles,24084
 che_eco,cell_area_um2,1.03763e+06
 che_eco,core_area_um2,2.5513e+06
@@ -22,7 +36,7 @@ che_eco,exceptions,14
 che_eco,hold_slack_ns,0.073349
 che_eco,max_delays_ns,8
 che_eco,period_ns,8.68055
-che_eco,power_mw,36.6798
+che_eco,power_mw,36.8588
 che_eco,setup_slack_ns,0.841125
 che_eco,synth_cells,54942
 che_eco,timed_endpoints,35705

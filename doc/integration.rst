@@ -41,7 +41,8 @@ at most 1,000, and is proved equivalent to the frozen netlist. The base meets
 deliver the same GDS, LEF, netlist and SPEF, and differ only in their
 constraints and timing models. The 128 MHz speed grade is made under the same
 freeze and limits by two rounds that size 12 cells in all, so its GDS, netlist
-and SPEF are its own, while its LEF and pins equal the base's. The flow's timer
+and SPEF are its own, while its LEF and pins equal the base's (the two LEF views of the record run at
+91b8f9f are byte for byte the same). The flow's timer
 finds that its layout also meets 111.36 and 115.2 MHz. Port budgets are the same fractions of the clock
 period in every revision. The crossing, reset and scan_in bounds are 8.0 ns
 in the base and the 115.2 MHz revision and 7.5 ns in the speed grade, one

@@ -162,3 +162,43 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the closed base
      - 0 (with the kit's extra rules)
      - 1,037,634 (65,495 cells)
+   * - `128 MHz round 1 <eco/che_128_round_1.rst>`_, three cells sized on the release's routed base
+     - round routed, sign-off timing passed; a whole sign-off of round 1 as the last round passed 30 checks, with no record row yet
+     - +0.0585 at 7.8125 (from -0.0008)
+     - 0
+     - +0.073 (fast)
+     - n/a
+     - 0 (router, and sign-off DRC with the kit's extra rules)
+     - 1,037,650 (65,495 cells)
+   * - `128 MHz round 2 <eco/che_128_round_2.rst>`_, nine cells sized on round 1
+     - round routed, sign-off timing passed
+     - +0.0753 at 7.8125
+     - 0
+     - +0.073 (fast)
+     - n/a
+     - 0 (router); 0 in the record run's DRC with the kit's extra rules
+     - 1,037,737 (65,495 cells)
+   * - `Release 1.3 <release_1.3.rst>`_ record, make signoff at 8019a15 with --record
+     - stopped: the speed grade's steps failed on a round digest that two makes wrote at once
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Release 1.3 <release_1.3.rst>`_ record, make signoff at 91b8f9f with --record
+     - che and che_eco SIGNOFF PASS; che_128's sign-off run was killed when three runs at once ran out of memory, and passed when run again alone in the same checkout
+     - +1.132 at 8.9799, +0.841 at 8.68055, +0.075 at 7.8125
+     - 0
+     - +0.073 (fast)
+     - as the closed base
+     - 0 on all three (with the kit's extra rules)
+     - 1,037,634 (base), 1,037,737 (128 MHz grade)
+   * - `Release 1.3 <release_1.3.rst>`_, make signoff at dd265cd with --release, 65 min
+     - che, che_eco and che_128 SIGNOFF PASS, every own check passed
+     - +1.132 at 8.9799, +0.841 at 8.68055, +0.075 at 7.8125
+     - 0
+     - +0.073 (fast)
+     - as the closed base
+     - 0
+     - 1,037,634 (base), 1,037,737 (128 MHz grade)

@@ -118,7 +118,7 @@ scan_en = 0). The round stage takes 40 s of wall time on 4 threads, and each sig
 timing run of a start or a round about 3.5 minutes on 8.
 
 Figures are from ``make speed`` on the working build at 7e68039. The record run at
-8019a15 rebuilt the same round DEF (SHA-256 91abb044...). Before round 2 was added, a
+91b8f9f rebuilt the same round DEF (SHA-256 91abb044...). Before round 2 was added, a
 whole sign-off run of ``che_128`` with round 1 as its last round (working build, 33
 minutes) passed 30 checks, the frozen check among them::
 

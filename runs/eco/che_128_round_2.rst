@@ -124,4 +124,6 @@ round would have to split the read buffers' loads, which the guard band no longe
 asks for: +0.075 ns covers the measured gaps between the timers.
 
 Figures are from ``make speed`` on the working build at 7e68039, and the record run
-at 8019a15 rebuilt the same round DEF (SHA-256 910b993d...).
+at 91b8f9f rebuilt the same round DEF (SHA-256 910b993d...), which its sign-off
+run signed (SIGNOFF PASS, frozen 6 of 6 against round 1, cells_resized 9,
+cells_moved 4, nets_rerouted 18).

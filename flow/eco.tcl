@@ -25,7 +25,22 @@ close $edit_channel
 puts "eco: [expr {[llength $edits] / 2}] edits in $edit_file"
 
 read_db $start_db
-define_corners slow fast
+
+# a power round also loads the typical corner, where sign-off takes power, with the
+# workload's activity of its start
+set power_activity ""
+if {[info exists ::env(ECO_POWER_ACTIVITY)] && $::env(ECO_POWER_ACTIVITY) ne ""} {
+  set power_activity $::env(ECO_POWER_ACTIVITY)
+}
+if {$power_activity eq ""} {
+  define_corners slow fast
+} else {
+  define_corners slow fast typ
+  read_liberty -corner typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  foreach master $sram_masters {
+    read_liberty -corner typ [view_file lib ${master}_typ_1p20V_25C.lib]
+  }
+}
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
@@ -60,45 +75,46 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set block [ord::get_db_block]
 
 # parasitics
-# the slow and fast corners scale the rules' nominal capacitance by the spread of the PDK's
-# minimum and maximum sets, as sign-off does, and keep the resistance
+# the layout tool's own extractor gives each net about 0.07 fF more for each pin than sign-off's,
+# which costs about 0.1 ns of setup slack at the slow corner, so the layout is extracted in
+# OpenROAD from its DEF with the kit's rules, as sign-off does; the slow and fast corners scale
+# the nominal capacitance by the file's unit, as sign-off's files do
 set corner_extraction {
   slow 1.12 {slow shift_slow}
   fast 0.88 {fast shift_fast}
 }
 
-proc scaled_rules {corner scale} {
-  set rules_file $::round_dir/rcx_$corner.rules
-  set nominal [open $::rcx_rules_file]
-  set scaled [open $rules_file w]
-  set section ""
-  set in_table 0
-  while {[gets $nominal line] >= 0} {
-    regexp {^Metal \d+ (\w+)} $line -> section
-    if {[string match "DIST count*" $line]} {
-      set in_table 1
-    } elseif {[string match "END DIST*" $line]} {
-      set in_table 0
-    } elseif {$in_table && $section ne "RESOVER" && [llength $line] == 4} {
-      lassign $line distance coupling fringe resistance
-      set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
-    }
-    puts $scaled $line
-  }
-  close $nominal
-  close $scaled
-  return $rules_file
-}
-
 proc extract_corners {} {
-  extract_parasitics -ext_model_file $::rcx_rules_file
-  write_spef $::round_dir/final.spef
+  set def_file $::round_dir/extract.def
+  set spef $::round_dir/final.spef
+  write_def $def_file
+  file delete $spef
+  set script [open $::round_dir/extract.tcl w]
+  foreach lef [concat $::tech_lef $::cell_lef $::sram_lefs] {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $def_file]
+  puts $script [list extract_parasitics -ext_model_file $::rcx_rules_file]
+  puts $script [list write_spef $spef]
+  close $script
+  exec openroad -no_init -no_splash -exit -threads 1 $::round_dir/extract.tcl >& $::round_dir/extract.log
+  if {![file exists $spef]} {
+    error "eco: no parasitics, see $::round_dir/extract.log"
+  }
+
+  set nominal [open $spef]
+  set text [read $nominal]
+  close $nominal
   foreach {corner scale scenes} $::corner_extraction {
-    extract_parasitics -ext_model_file [scaled_rules $corner $scale]
-    set spef $::round_dir/final_$corner.spef
-    write_spef $spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text]} {
+      error "eco: $spef has no *C_UNIT 1 PF line"
+    }
+    set corner_spef $::round_dir/final_$corner.spef
+    set scaled [open $corner_spef w]
+    puts -nonewline $scaled $scaled_text
+    close $scaled
     foreach scene $scenes {
-      read_spef -corner $scene $spef
+      read_spef -corner $scene $corner_spef
     }
   }
 }
@@ -112,13 +128,33 @@ set signoff_corners {
 }
 
 proc read_signoff_parasitics {dir} {
-  foreach {scene corner} $::signoff_corners {
+  set corners $::signoff_corners
+  if {$::power_activity ne ""} {
+    lappend corners typ typ_1p20V_25C
+  }
+  foreach {scene corner} $corners {
     set spef $dir/$corner.spef
     if {![file exists $spef]} {
       error "eco: no sign-off parasitics $spef"
     }
     read_spef -corner $scene $spef
   }
+}
+
+# the activity file names pins with dots for hierarchy, in transitions a second
+proc read_power_activity {file} {
+  proc ::sta::set_power_pin_activity {pin density duty} {
+    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+  }
+  proc ::sta::set_power_input_port_activity {port density duty} {
+    set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
+  }
+  namespace eval ::so {}
+  uplevel #0 [list source $file]
+}
+
+proc design_power_mw {} {
+  return [expr {[lindex [sta::design_power [sta::find_scene typ]] 3] * 1e3}]
 }
 
 proc report_round {stage} {
@@ -139,7 +175,11 @@ proc report_round {stage} {
 extract_corners
 with_output_to_variable start_flow_report {report_round start_flow}
 puts $start_flow_report
-set start_flow_worst [list [worst_slack -max] [worst_slack -min]]
+# worst slack over the modes' scenes, which leaves out a power round's typical scene
+proc scenes_worst {side} {
+  return [tcl::mathfunc::min {*}[lmap scene $::scenes {worst_slack -$side -scene $scene}]]
+}
+set start_flow_worst [list [scenes_worst max] [scenes_worst min]]
 set signoff_spef_dir ""
 if {[info exists ::env(ECO_SIGNOFF_SPEF)] && $::env(ECO_SIGNOFF_SPEF) ne ""} {
   set signoff_spef_dir $::env(ECO_SIGNOFF_SPEF)
@@ -147,10 +187,14 @@ if {[info exists ::env(ECO_SIGNOFF_SPEF)] && $::env(ECO_SIGNOFF_SPEF) ne ""} {
 set start_report ""
 if {$signoff_spef_dir ne ""} {
   read_signoff_parasitics $signoff_spef_dir
+  if {$power_activity ne ""} {
+    read_power_activity $power_activity
+    puts [format "eco: power at the start %.4f mW, the layout tool's figure at the typical corner" [design_power_mw]]
+  }
   with_output_to_variable start_report {report_round start}
   puts $start_report
   puts [format "eco: timer gap at the start, flow less sign-off parasitics: setup %+.4f ns, hold %+.4f ns" \
-    [expr {[lindex $start_flow_worst 0] - [worst_slack -max]}] [expr {[lindex $start_flow_worst 1] - [worst_slack -min]}]]
+    [expr {[lindex $start_flow_worst 0] - [scenes_worst max]}] [expr {[lindex $start_flow_worst 1] - [scenes_worst min]}]]
 }
 
 # snapshots of places and connections, to find what the edits touched
@@ -293,6 +337,202 @@ proc report_endpoints_under {stage limit} {
   return [llength $ends]
 }
 
+# power recovery at the workload's activity on the typical scene: candidates are taken in the
+# order of their power at the start, and an edit is kept where setup in every scene stays at or
+# above the guard band, hold at or above the floor, and no slew, capacitance or fanout limit is
+# broken that was met before; the power is taken before and after each pass only, because any
+# edit makes the timer propagate the activity through the whole netlist again
+proc cells_power {names} {
+  set scene [sta::find_scene typ]
+  set total 0.0
+  foreach name [lsort -unique $names] {
+    set total [expr {$total + [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]}]
+  }
+  return $total
+}
+
+proc limit_violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc edit_holds {guard_band hold_floor limits} {
+  if {[worst_slack -max] < $guard_band || [worst_slack -min] < $hold_floor} {
+    return 0
+  }
+  foreach now [limit_violations] before $limits {
+    if {$now > $before} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# for the layout tool's own repair: what a power round leaves as it is
+proc protect_frozen_cells {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![is_recoverable $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "protect_frozen_cells: $count cells set dont_touch"
+}
+
+# the clock network: every buffer, inverter and clock gate reached from a clock port before a
+# register, an SRAM or a data pin
+proc clock_network_cells {} {
+  set cells [dict create]
+  set seen [dict create]
+  set frontier [lmap port {core_clk axil_clk dfe_clk} {[$::block findBTerm $port] getNet}]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp)_} $master]
+          || ($master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] ne "CLK")} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend frontier [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc is_recoverable {inst} {
+  if {![info exists ::clock_cells]} {
+    set ::clock_cells [clock_network_cells]
+  }
+  set name [$inst getName]
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$inst isDoNotTouch] && ![dict exists $::clock_cells $name]
+    && ![regexp {^(hold|input|output)\d+$} $name]
+    && ![regexp {^sg13g2_(s?dfr|dl|s?lgcp|tie|antenna|fill)} [$master getName]]}]
+}
+
+# repair buffers whose driver can take their loads: the loads move to the buffer's input net,
+# and the buffer goes; a buffer on a clock net, a port's net or after a macro stays
+proc bypass_buffers {guard_band hold_floor limit} {
+  set limits [limit_violations]
+  set power_before [design_power_mw]
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(rebuffer|split|fanout|load_slew|max_cap|max_length|wire)\d+$} $name]
+        && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [is_recoverable $inst]} {
+      lappend candidates [list [cells_power [list $name]] $name]
+    }
+  }
+  set removed {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {[llength $removed] >= $limit} {
+      break
+    }
+    set name [lindex $candidate 1]
+    set inst [$::block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$in_net getBTerms]] > 0 || [llength [$out_net getBTerms]] > 0
+        || [$in_net getSigType] eq "CLOCK" || [$out_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set drivers [lmap iterm [$in_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock]
+        || [llength [$in_net getITerms]] - 2 + [llength $loads] > 8} {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    if {[edit_holds $guard_band $hold_floor $limits]} {
+      lappend removed $name
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    } else {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+      }
+    }
+  }
+  puts [format "bypass_buffers: %d of %d buffers removed, setup %.4f ns, hold %.4f ns, power %.4f to %.4f mW" \
+    [llength $removed] [llength $candidates] [worst_slack -max] [worst_slack -min] $power_before [design_power_mw]]
+}
+
+# a cell that drives an SRAM pin: the macros' input slew limit of 0.595 ns at the slow corner is
+# the tightest, and in a first round three PINV data pins went over it once the nets of their
+# sized-down driver were routed again
+proc drives_macro {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# every cell that may change takes the smallest drive of its family that passes, highest power
+# first; registers, clock cells, ties, diodes, hold and port buffers, macros and the cells that
+# drive macros stay
+proc size_down_cells {guard_band hold_floor limit} {
+  set limits [limit_violations]
+  set power_before [design_power_mw]
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    if {[is_recoverable $inst] && ![drives_macro $inst] && [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName]]} {
+      lappend candidates [list [cells_power [list [$inst getName]]] [$inst getName]]
+    }
+  }
+  set sized 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$sized >= $limit} {
+      break
+    }
+    set name [lindex $candidate 1]
+    set inst [$::block findInst $name]
+    set master [[$inst getMaster] getName]
+    regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive
+    set smaller {}
+    foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+      set option [get_property $lib_cell name]
+      if {[regexp "^${family}_(\\d+)\$" $option -> size] && $size < $drive && $option ni $::dont_use_cells} {
+        lappend smaller [list $size $option]
+      }
+    }
+    if {[llength $smaller] == 0} {
+      continue
+    }
+    set cell [sta::find_instance $name]
+    foreach option [lsort -integer -index 0 -unique $smaller] {
+      replace_cell $cell [lindex $option 1]
+      if {[edit_holds $guard_band $hold_floor $limits]} {
+        incr sized
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+  puts [format "size_down_cells: %d of %d cells sized down, setup %.4f ns, hold %.4f ns, power %.4f to %.4f mW" \
+    $sized [llength $candidates] [worst_slack -max] [worst_slack -min] $power_before [design_power_mw]]
+}
+
 set near_slack 0.1
 report_endpoints_under start $near_slack
 
@@ -315,6 +555,17 @@ if {[llength $edits] == 0} {
     if {[catch {uplevel #0 $command} message]} {
       error "eco: $edit_file:$line_number: $message"
     }
+  }
+
+  # a trial stops after its edits, with the power and timing that they leave
+  if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+    set trial_report [format "eco: trial %s: setup %.4f ns, hold %.4f ns, slew, capacitance and fanout violations %s" \
+      [file rootname [file tail $edit_file]] [scenes_worst max] [scenes_worst min] [limit_violations]]
+    if {$power_activity ne ""} {
+      append trial_report [format ", power %.4f mW" [design_power_mw]]
+    }
+    puts $trial_report
+    exit
   }
 
   # legalize only the new and resized cells: the rest are locked where they stand

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--max-resized-share", type=float, default=0.02)
     parser.add_argument("--max-added", type=int, default=400)
     parser.add_argument("--max-moved", type=int, default=1000)
+    parser.add_argument("--max-removed", type=int, default=None, help="limit on removed cells; none by default")
     args = parser.parse_args()
     macro_patterns = args.macro or ["RM_IHPSG13_*"]
     excluded = args.exclude or ["*_fill_*", "*_decap_*", "*tap*"]
@@ -200,13 +201,16 @@ def main():
         "cells_added": args.max_added,
         "cells_moved": args.max_moved,
     }
+    if args.max_removed is not None:
+        limits["cells_removed"] = args.max_removed
     print(f"ECO start_instances {len(start_cells)}")
     for figure, count in counts.items():
         print(f"ECO {figure} {count}")
         if figure in limits and count > limits[figure]:
             failures.append(f"{figure} {count} over the limit of {limits[figure]}")
     print(f"ECO limits cells_resized {limits['cells_resized']} ({args.max_resized_share:.0%} of {len(start_cells)})"
-          f" cells_added {limits['cells_added']} cells_moved {limits['cells_moved']}")
+          f" cells_added {limits['cells_added']} cells_moved {limits['cells_moved']}"
+          + (f" cells_removed {limits['cells_removed']}" if "cells_removed" in limits else ""))
 
     for failure in failures:
         print(f"eco_compare: FAIL {failure}")

@@ -153,8 +153,10 @@ check-pin-order: $(PIN_ORDER_DEF)
 # current density of every grid segment and via, from the sign-off run's IR analysis
 SIGNOFF_OUT ?= build/signoff/che
 
-current-density: $(BUILD)/final.def
-	python3 scripts/check_current_density.py --run $(SIGNOFF_OUT) --def $(BUILD)/final.def \
+CURRENT_DEF ?= $(BUILD)/final.def
+
+current-density: $(CURRENT_DEF)
+	python3 scripts/check_current_density.py --run $(SIGNOFF_OUT) --def $(CURRENT_DEF) \
 	  --feeds signoff/che_supply.toml --feed-cuts 10
 
 # feed points of the top's TopMetal2 straps on the block's TopMetal1 straps
@@ -317,7 +319,8 @@ FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$
   "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
   "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
 BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS)
-ECO_STEPS = eco eco-views signoff-eco-run eco-check "check-pin-order PIN_ORDER_DEF=$(ECO_SIGNED)/final.def"
+ECO_STEPS = eco eco-views signoff-eco-run "current-density SIGNOFF_OUT=build/signoff/che_eco CURRENT_DEF=$(ECO_SIGNED)/final.def" \
+  eco-check "check-pin-order PIN_ORDER_DEF=$(ECO_SIGNED)/final.def"
 
 # every step runs, so that one failure does not hide the next
 define run_steps
@@ -342,14 +345,21 @@ signoff-antennas:
 	$(call run_steps,antenna-strict antenna-probe)
 
 # both antenna decks take half an hour on one thread each, so they run beside the sign-off runs.
-# Three sign-off runs at once ran out of memory on 48 GB, so the speed grade's rounds run
-# beside the first two, and its sign-off after them.
+# Three sign-off runs at once ran out of memory on 48 GB, so the rounds of the speed grade and
+# of the low-power layout run one after the other beside the first two sign-off runs, and the
+# last two sign-off runs after them.
 signoff:
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	$(MAKE) --no-print-directory -j 4 signoff-base signoff-eco signoff-antennas speed || status=1; \
-	$(MAKE) --no-print-directory signoff-speed || status=1; \
+	$(MAKE) --no-print-directory -j 4 signoff-base signoff-eco signoff-antennas rounds || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-speed signoff-lp || status=1; \
 	exit $$status
+
+rounds:
+	$(MAKE) --no-print-directory speed
+	$(MAKE) --no-print-directory lp
+
+.PHONY: rounds
 
 clean:
 	rm -rf $(BUILD)
@@ -621,7 +631,8 @@ signoff-speed-run:
 speed-clocks:
 	$(MAKE) --no-print-directory faster-clocks FASTER_BUILD=$(SPEED) FASTER_MHZ="111.36 115.2 128"
 
-SPEED_STEPS := speed-views signoff-speed-run speed-check speed-paths speed-clocks \
+SPEED_STEPS := speed-views signoff-speed-run "current-density SIGNOFF_OUT=build/signoff/che_128 CURRENT_DEF=$(SPEED)/final.def" \
+  speed-check speed-paths speed-clocks \
   "check-pin-order PIN_ORDER_DEF=$(SPEED)/final.def" "check-floorplan FLOORPLAN_DEF=$(SPEED)/final.def" \
   "scan-sim SIM_NETLIST=$(SPEED)/final.v SCAN_DIR=$(SPEED)/scan"
 
@@ -637,3 +648,228 @@ signoff-speed:
 	$(MAKE) --no-print-directory -j 2 signoff-speed-steps signoff-speed-antennas
 
 .PHONY: speed speed-paths speed-check speed-views signoff-speed-run speed-clocks signoff-speed-steps signoff-speed-antennas signoff-speed
+
+# the low-power layout of the 115.2 MHz revision, made by power-recovery ECO rounds on the
+# routed base: round N starts from the layout of round N-1, round 1 from the base's, and is
+# judged on sign-off's parasitics, timing and power of its start; a round that gains less
+# than 0.1 mW stops the series
+LP := build/che_lp
+LP_MHZ := 115.2
+LP_CONFIG := signoff/che_lp.toml
+LP_ROUNDS := 1
+LP_LAST := $(lastword $(LP_ROUNDS))
+lp_starts := $(BUILD) $(addprefix $(LP)/round_,$(LP_ROUNDS))
+LP_LAST_START := $(word $(words $(LP_ROUNDS)),$(lp_starts))
+LP_DIGESTS := $(LP)/digests
+
+# per-round limits of a power round, as signoff/che_lp.toml states them with their reasons
+LP_MAX_RESIZED_SHARE := 0.1
+LP_MAX_ADDED := 100
+LP_MAX_REMOVED := 0
+LP_MAX_MOVED := 1000
+
+# sign-off's parasitics, slack, slew, capacitance and fanout, and power of a layout at
+# 115.2 MHz; slack, limits and power may fail there, the extraction may not
+%/signoff_lp/report.json: %/final.def %/final.gds $(LP_CONFIG) signoff/che_lp.limits.toml designs/che_eco.json \
+  constraints/che_func.sdc constraints/che_shift.sdc scripts/eco_gain.py
+	signoff run $(LP_CONFIG) --only parasitics,slack,electrical,power -D signed=$* --out $*/signoff_lp -j $(SIGNOFF_JOBS) \
+	  > $*/signoff_lp.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures)|fail ' $*/signoff_lp.log
+	python3 scripts/eco_gain.py --power --start $@
+
+# $(call lp_round,ROUND,START_DIR,START_OF_START_DIR)
+define lp_round
+$(LP_DIGESTS)/round_$(1): FORCE
+	@mkdir -p $(LP_DIGESTS)
+	@tmp=$$$$(mktemp $$@.XXXXXX); { sha256sum eco/che_lp/round_$(1).tcl $(ECO_INPUTS); echo "core_clk $(LP_MHZ) MHz"; } > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
+
+$(addprefix $(LP)/round_$(1)/final.,odb def v): export ECO_START := $(2)/final.odb
+$(addprefix $(LP)/round_$(1)/final.,odb def v): export ECO_SIGNOFF_SPEF := $(2)/signoff_lp/parasitics
+$(addprefix $(LP)/round_$(1)/final.,odb def v): export ECO_POWER_ACTIVITY := $(2)/signoff_lp/activity/activity.tcl
+$(addprefix $(LP)/round_$(1)/final.,odb def v): export ECO_EDITS := eco/che_lp/round_$(1).tcl
+$(addprefix $(LP)/round_$(1)/final.,odb def v): export ECO_OUT := $(LP)/round_$(1)
+$(addprefix $(LP)/round_$(1)/final.,odb def v): export ECO_CORE_MHZ := $(LP_MHZ)
+
+$(addprefix $(LP)/round_$(1)/final.,odb def v) &: $(2)/final.def $(2)/signoff_lp/report.json $(LP_DIGESTS)/round_$(1)
+	$(if $(3),python3 scripts/eco_gain.py --power --start $(3)/signoff_lp/report.json --round $(2)/signoff_lp/report.json)
+	$$(call layout,flow/eco.tcl,$(LP)/round_$(1)/eco.log)
+	grep -E '^(eco: (resized|core_clk|timer|power)|bypass_buffers|size_down_cells|tns|worst)' $(LP)/round_$(1)/eco.log
+
+$(LP)/round_$(1)/final.gds: $(LP)/round_$(1)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $$< --gds $$@ --top che
+endef
+
+$(foreach index,$(shell seq $(words $(LP_ROUNDS))),\
+  $(eval $(call lp_round,$(word $(index),$(LP_ROUNDS)),$(word $(index),$(lp_starts)),$(if $(filter 1,$(index)),,$(word $(shell expr $(index) - 1),$(lp_starts))))))
+
+LP_FINAL := $(addprefix $(LP)/final.,odb def v gds spef)
+
+lp: $(LP_FINAL)
+
+$(LP_FINAL): $(LP)/final.%: $(LP)/round_$(LP_LAST)/final.%
+	cp $< $@
+
+$(LP)/round_%/final.spef: $(LP)/round_%/final.def
+	test -s $@
+
+# power by group and by unit and the setup slack histogram, before and after each round, on
+# sign-off's parasitics and the workload's activity of each layout
+define lp_power
+$(2)/power/breakdown.rst: $(2)/final.def $(2)/signoff_lp/report.json flow/power_breakdown.tcl flow/endpoint_slacks.tcl \
+  flow/settings.tcl constraints/che_func.sdc scripts/power_breakdown.py
+	mkdir -p $$(@D)
+	env BUILD_DIR=$(2) CORE_MHZ=$(LP_MHZ) POWER_DEF=$(2)/final.def POWER_SPEF=$(2)/signoff_lp/parasitics/typ_1p20V_25C.spef \
+	  POWER_ACTIVITY=$(2)/signoff_lp/activity/activity.tcl POWER_OUT=$$(@D)/instances.tsv \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/power_breakdown.tcl > $$(@D)/power.log 2>&1 \
+	  || { tail -20 $$(@D)/power.log; exit 1; }
+	env BUILD_DIR=$(2) CORE_MHZ=$(LP_MHZ) SLACK_DEF=$(2)/final.def SLACK_SPEF=$(2)/signoff_lp/parasitics/slow_1p08V_125C.spef \
+	  SLACK_OUT=$$(@D)/endpoint_slacks.tsv \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/endpoint_slacks.tcl > $$(@D)/slacks.log 2>&1 \
+	  || { tail -20 $$(@D)/slacks.log; exit 1; }
+	python3 scripts/power_breakdown.py --instances $$(@D)/instances.tsv --signoff $(2)/signoff_lp --config $(LP_CONFIG) \
+	  --clock-pins-mw $$$$(sed -n 's/^power_breakdown: register_clock_pins_w //p' $$(@D)/power.log | awk '{print $$$$1 * 1e3}') \
+	  --slacks $$(@D)/endpoint_slacks.tsv > $$@
+endef
+
+$(foreach start,$(lp_starts),$(eval $(call lp_power,,$(start))))
+
+lp-power: $(addsuffix /power/breakdown.rst,$(lp_starts))
+
+# every round against its start and the round limits, the last also against the base where
+# there are several; each round's netlist proved against the base's routed netlist; and the
+# last round's gain in power on sign-off's figures; all run before any fails
+lp_pairs := $(join $(addsuffix /final.def=,$(wordlist 1,$(words $(LP_ROUNDS)),$(lp_starts))), \
+  $(addsuffix /final.def,$(addprefix $(LP)/round_,$(LP_ROUNDS))))
+LP_LIMITS := --max-resized-share $(LP_MAX_RESIZED_SHARE) --max-added $(LP_MAX_ADDED) --max-removed $(LP_MAX_REMOVED) \
+  --max-moved $(LP_MAX_MOVED)
+
+lp-check: $(LP_FINAL) $(BUILD)/final.def $(BUILD)/final.v $(LP)/round_$(LP_LAST)/signoff_lp/report.json
+	@status=0; \
+	for pair in $(lp_pairs); do \
+	  python3 scripts/eco_compare.py --start $${pair%%=*} --round $${pair#*=} $(LP_LIMITS) || status=1; \
+	done; \
+	$(if $(word 2,$(LP_ROUNDS)),python3 scripts/eco_compare.py --start $(BUILD)/final.def --round $(LP)/final.def \
+	  --max-resized-share 1 --max-added $(LP_MAX_ADDED) --max-removed 1000000 --max-moved 1000000 || status=1;) \
+	for round in $(LP_ROUNDS); do \
+	  $(call prove_netlists,$(BUILD)/final.v,$(LP)/round_$$round/final.v,$(LP)/round_$$round/equivalence) || status=1; \
+	done; \
+	python3 scripts/eco_gain.py --power --start $(LP_LAST_START)/signoff_lp/report.json \
+	  --round $(LP)/round_$(LP_LAST)/signoff_lp/report.json || status=1; \
+	exit $$status
+
+# hand-off views of the low-power layout, from the last round, each timing view in a session
+# of its own; both modes' constraints carry core_clk at 115.2 MHz
+LP_VIEWS := $(LP)/views
+LP_VIEW_SCRATCH := $(LP)/views_scratch
+LP_FUNC_SDC := $(LP_VIEWS)/che_func_115M2.sdc
+LP_SHIFT_SDC := $(LP_VIEWS)/che_shift_115M2.sdc
+LP_VIEW_SDC := $(LP_VIEW_SCRATCH)/che_views.sdc
+
+lp-views: $(addprefix $(LP_VIEWS)/,che.gds che.lef che.v che_func_115M2.sdc che_shift_115M2.sdc che_pin_order.csv) \
+  $(foreach corner,$(VIEW_CORNERS),$(LP_VIEWS)/che_$(corner).lib $(LP_VIEWS)/che_$(corner).spef) $(VIEWS)/che.lef
+	@if cmp -s $(LP_VIEWS)/che.lef $(VIEWS)/che.lef; then echo "lp-views: the LEF equals the base's"; \
+	  else echo "lp-views: the LEF differs from the base's"; fi
+
+$(LP_VIEWS)/che.gds: $(LP)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LP_VIEWS)/che.v: $(LP)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LP_VIEWS)/che_pin_order.csv: $(LP)/final.def scripts/pin_order.py doc/pin_order.csv
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $< --check doc/pin_order.csv
+	python3 scripts/pin_order.py --def $< --rst $(@D)/che_pin_order.rst --csv $@
+
+$(LP_VIEWS)/che_%_115M2.sdc: constraints/che_%.sdc
+	mkdir -p $(@D)
+	{ echo "# generated by make lp-views from constraints/che_$*.sdc: core_clk at $(LP_MHZ) MHz"; \
+	  echo "set ::env(CORE_MHZ) $(LP_MHZ)"; \
+	  echo; cat $<; } > $@
+
+$(LP_VIEWS)/che.lef: $(LP)/final.odb flow/abstract.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(call view_session,flow/abstract.tcl,$(LP_VIEW_SCRATCH)/abstract.log,BUILD_DIR=$(LP) VIEW_DIR=$(LP_VIEWS))
+
+$(LP_VIEW_SDC): $(LP_FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n 'driving_cell' $@
+
+$(LP_VIEWS)/che_%.lib $(LP_VIEWS)/che_%.spef: $(LP)/final.odb $(LP_VIEW_SDC) flow/timing_model.tcl flow/settings.tcl
+	mkdir -p $(LP_VIEWS)
+	$(call view_session,flow/timing_model.tcl,$(LP_VIEW_SCRATCH)/timing_model_$*.log,BUILD_DIR=$(LP) VIEW_DIR=$(LP_VIEWS) VIEW_CORNER=$* VIEW_SDC=$(LP_VIEW_SDC) VIEW_SCRATCH=$(LP_VIEW_SCRATCH))
+
+# the low-power layout's sign-off, its frozen check against the last round's start
+signoff-lp-run:
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) -D signed=$(LP) -D start=$(LP_LAST_START) $(SIGNOFF_FLAGS)
+
+# the layout at the base's clock too: timed by the layout tool on the flow's own parasitics,
+# and its power at the workload at 111.36 MHz by sign-off's power check under the base's
+# configuration
+lp-clocks:
+	$(MAKE) --no-print-directory faster-clocks FASTER_BUILD=$(LP) FASTER_MHZ="111.36 115.2"
+
+$(LP)/synth:
+	ln -sfn $(abspath $(BUILD)/synth) $@
+
+$(LP)/signoff_111/report.json: $(LP)/final.def $(LP)/final.gds $(LP)/synth signoff/che.toml
+	signoff run signoff/che.toml --only parasitics,slack,power -D build=$(LP) --out $(LP)/signoff_111 -j $(SIGNOFF_JOBS) \
+	  > $(LP)/signoff_111.log 2>&1 || { tail -20 $(LP)/signoff_111.log; exit 1; }
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures)|fail ' $(LP)/signoff_111.log
+
+lp-base-clock: lp-clocks $(LP)/signoff_111/report.json
+
+LP_STEPS := lp-views signoff-lp-run "current-density SIGNOFF_OUT=build/signoff/che_lp CURRENT_DEF=$(LP)/final.def" \
+  lp-check lp-power lp-base-clock \
+  "check-pin-order PIN_ORDER_DEF=$(LP)/final.def" "check-floorplan FLOORPLAN_DEF=$(LP)/final.def" \
+  "scan-sim SIM_NETLIST=$(LP)/final.v SCAN_DIR=$(LP)/scan"
+
+signoff-lp-steps:
+	$(call run_steps,$(LP_STEPS))
+
+signoff-lp-antennas:
+	$(call run_steps,"antenna-strict ANTENNA_BUILD=$(LP)" "antenna-probe ANTENNA_BUILD=$(LP)")
+
+# the rounds first, then their sign-off beside the antenna decks on their GDS
+signoff-lp:
+	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory -j 2 signoff-lp-steps signoff-lp-antennas
+
+.PHONY: lp lp-power lp-check lp-views signoff-lp-run lp-clocks lp-base-clock signoff-lp-steps signoff-lp-antennas signoff-lp
+
+# trials on the routed base that stop after their edits, with the power and timing that they
+# leave: the layout tool's power recovery, buffer removal, and a bound without timing
+LP_TRIALS := $(basename $(notdir $(wildcard eco/che_lp/trials/*.tcl)))
+
+$(LP)/trials/%/eco.log: eco/che_lp/trials/%.tcl $(BUILD)/final.def $(BUILD)/signoff_lp/report.json $(ECO_INPUTS)
+	mkdir -p $(@D)
+	env BUILD_DIR=$(BUILD) ECO_TRIAL=1 ECO_START=$(BUILD)/final.odb ECO_EDITS=$< ECO_OUT=$(@D) ECO_CORE_MHZ=$(LP_MHZ) \
+	  ECO_SIGNOFF_SPEF=$(BUILD)/signoff_lp/parasitics ECO_POWER_ACTIVITY=$(BUILD)/signoff_lp/activity/activity.tcl \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/eco.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+lp-trials: $(foreach trial,$(LP_TRIALS),$(LP)/trials/$(trial)/eco.log)
+	@grep -h -E '^eco: (power at the start|trial)' $^
+
+.PHONY: lp-trials
+
+# the next round's edits as a trial on the last round: a gain under 0.1 mW there ends the series
+LP_NEXT := $(shell expr $(LP_LAST) + 1)
+
+$(LP)/trials/round_$(LP_NEXT)/eco.log: eco/che_lp/round_$(LP_NEXT).tcl $(LP)/round_$(LP_LAST)/final.def \
+  $(LP)/round_$(LP_LAST)/signoff_lp/report.json $(ECO_INPUTS)
+	mkdir -p $(@D)
+	env BUILD_DIR=$(BUILD) ECO_TRIAL=1 ECO_START=$(LP)/round_$(LP_LAST)/final.odb ECO_EDITS=$< ECO_OUT=$(@D) \
+	  ECO_CORE_MHZ=$(LP_MHZ) ECO_SIGNOFF_SPEF=$(LP)/round_$(LP_LAST)/signoff_lp/parasitics \
+	  ECO_POWER_ACTIVITY=$(LP)/round_$(LP_LAST)/signoff_lp/activity/activity.tcl \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/eco.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	grep -h -E '^(eco: (power at the start|trial)|size_down_cells|bypass_buffers)' $@
+
+lp-next-trial: $(LP)/trials/round_$(LP_NEXT)/eco.log
+
+.PHONY: lp-next-trial

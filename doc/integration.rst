@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The channel estimator is delivered as one hard block, ``che``, in three
+The channel estimator is delivered as one hard block, ``che``, in four
 revisions with the same outline, pins and power grid. The top level connects
 it to the digital front-end (sample stream), the joint detector (result
 stream) and the register interconnect (AXI4-Lite). The ports and their
@@ -32,6 +32,10 @@ Revisions
      - 128 MHz
      - 64 MHz
      - two timing ECO rounds on the routed base, signed off at 7.8125 ns
+   * - Low-power layout
+     - 115.2 MHz
+     - 57.6 MHz
+     - a power-recovery ECO round on the routed base, signed off at 8.6806 ns
 
 dfe_clk is 20.48 MHz in both. The ECO revision keeps the RTL, netlist
 function, outline, pins, macros, power grid and clock tree of the base. Each
@@ -47,6 +51,14 @@ finds that its layout also meets 111.36 and 115.2 MHz. Port budgets are the same
 period in every revision. The crossing, reset and scan_in bounds are 8.0 ns
 in the base and the 115.2 MHz revision and 7.5 ns in the speed grade, one
 core_clk period less its setup uncertainty, rounded down to 0.5 ns.
+
+The low-power layout is the 115.2 MHz revision with cells sized down where setup slack
+allows, under the same freeze. It keeps at least 0.25 ns of setup slack at the slow corner for
+a later ECO on its layout, and its SRAM access power is the 115.2 MHz revision's, since the
+accesses and the clock are the same. Its GDS, netlist and SPEF are its own. Its LEF equals
+the base's apart from the antenna figures of nine input pins (dfe_rst_n, test_mode and seven
+s_axis_tdata bits), whose nets were rerouted or whose gates were sized down. It also meets
+111.36 MHz, so the 111.36 MHz stepping can take it.
 
 Clocks
 ======
@@ -194,7 +206,7 @@ The Makefile builds each view from a clean checkout, for each revision.
      - full layout, standard cells and macros merged
    * - LEF
      - abstract with outline, pins and blockages, the same for every
-       revision
+       revision but for the low-power layout's antenna figures of nine pins
    * - Liberty
      - timing model of the block at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written with only its own corner loaded and
@@ -209,7 +221,8 @@ The Makefile builds each view from a clean checkout, for each revision.
      - the block's functional and shift-mode constraints; the functional
        constraints take core_clk from CORE_MHZ (111.36 by default), and the
        ECO revision's copy sets it to 115.2 ahead of them; the speed grade's
-       copies of both modes set it to 128, since the bounds follow it
+       copies of both modes set it to 128, since the bounds follow it, and the
+       low-power layout's copies of both modes set it to 115.2
    * - Pin order
      - every pin with its edge, order, layer, width and centre (section Pin
        order), the same for every revision

@@ -55,6 +55,16 @@ start, sizes cells only, keeps every other cell where it stands, and reroutes
 the nets whose pins changed. The grade's sign-off signs the last round, and its
 frozen check compares that round with its start.
 
+A fourth revision is a low-power layout of the 115.2 MHz revision, made from the routed
+base by power-recovery ECO rounds under the same freeze, with that revision's clocks and
+budgets. A round is timed on the sign-off extraction of its start and takes power at the
+typical corner from the workload's activity. It sizes cells down along paths whose setup
+slack stays above a guard band of 0.3 ns at the slow corner, which leaves 0.05 ns above the
+revision's own goal of 0.25 ns for the rerouted nets. Registers, the clock network, clock
+gates, ties, diodes, hold and port buffers, the SRAMs and the cells that drive SRAM pins stay
+as they are. The revision's sign-off signs the last round, and its frozen check compares that
+round with its start.
+
 The top-level parameter ``LANES`` (2 or 3, default 2) sets the number of
 lanes. The block is built with LANES = 2, because LANES = 3 lies further from
 32,000 cells (see Size).
@@ -782,8 +792,9 @@ fast_1p32V_m40C, with 5% OCV derates, early and late, on cells and nets. The
 constraints take core_clk as a frequency from CORE_MHZ, and axil_clk follows
 at twice the period. Synthesis sets it to 115.2 MHz. The layout stages and the
 sign-off of the base keep the default of 111.36 MHz, the second revision's
-sign-off, its views and any of its ECO rounds set 115.2 MHz, and the 128 MHz
-grade's rounds, sign-off and views set 128 MHz in both modes.
+sign-off, its views and any of its ECO rounds set 115.2 MHz, as do the low-power
+layout's rounds, sign-off and views in both modes, and the 128 MHz grade's rounds,
+sign-off and views set 128 MHz in both modes.
 
 core_clk and axil_clk
 ---------------------

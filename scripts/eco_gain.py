@@ -34,6 +34,9 @@ def read_run(path, power=False):
             raise GainError(f"{spef}: missing or empty")
     if power and checks.get("power", {}).get("status") not in ("pass", "fail"):
         raise GainError(f"{path}: the power check did not run")
+    if power and checks.get("electrical", {}).get("status") != "pass":
+        raise GainError(f"{path}: the slew, capacitance and fanout check is "
+                        f"{checks.get('electrical', {}).get('status') or 'missing'}")
     figures = report.get("figures", {})
     missing = [name for name in [SETUP] + HOLD_FIGURES + (["power_mw"] if power else []) if name not in figures]
     if missing:

@@ -238,7 +238,8 @@ def write_case(list_path, netlist, count):
     # the timer sorts on slack rounded to the femtosecond
     if any(later["slack"] < earlier["slack"] - 1e-5 for earlier, later in zip(paths, paths[1:])):
         raise PathError(f"{list_path}: paths not sorted by slack")
-    if abs(paths[0]["slack"] - header["worst"]) > 2e-6:
+    # the timer's worst slack and its first path's slack were seen 2 fs apart
+    if abs(paths[0]["slack"] - header["worst"]) > 1e-5:
         raise PathError(f"{list_path}: worst slack {header['worst']} differs from the first path's {paths[0]['slack']}")
 
     side = "max" if header["check"] == "setup" else "min"
@@ -272,7 +273,7 @@ def write_failing(list_path, netlist):
     total = sum(path["slack"] for path in paths)
     if abs(total - header["tns"]) > max(1e-3, 1e-6 * len(paths)):
         raise PathError(f"{list_path}: the listed endpoints sum to {total:.4f} ns, the timer's total is {header['tns']}")
-    if paths and abs(paths[0]["slack"] - header["worst"]) > 2e-6:
+    if paths and abs(paths[0]["slack"] - header["worst"]) > 1e-5:
         raise PathError(f"{list_path}: worst slack {header['worst']} differs from the first path's {paths[0]['slack']}")
     report_path = list_path.with_suffix(".rpt")
     blocks = read_report(report_path) if paths else []

@@ -73,7 +73,7 @@ def table(title, header, rows, widths=None):
 
 
 def mw(watts):
-    return f"{watts * 1e3:.3f}"
+    return f"{watts * 1e3 + 0.0:.3f}".replace("-0.000", "0.000")
 
 
 def main():

@@ -19,14 +19,14 @@ che_128,core_area_um2,2.5513e+06
 che_128,die_area_um2,2.59412e+06
 che_128,excepted_endpoints,4948
 che_128,exceptions,14
-che_128,hold_slack_ns,0.073345
+che_128,hold_slack_ns,0.07335
 che_128,max_delays_ns,7.5
 che_128,period_ns,7.8125
-che_128,power_mw,40.9127
-che_128,setup_slack_ns,0.075294
+che_128,power_mw,40.9126
+che_128,setup_slack_ns,0.075286
 che_128,synth_cells,54942
 che_128,timed_endpoints,35705
-che_128,wire_length_um,3.79611e+06
+che_128,wire_length_um,3.79612e+06
 che_eco,bench_slot_cycles,24084
 che_eco,cell_area_um2,1.03763e+06
 che_eco,core_area_um2,2.5513e+06
@@ -41,3 +41,17 @@ che_eco,setup_slack_ns,0.841125
 che_eco,synth_cells,54942
 che_eco,timed_endpoints,35705
 che_eco,wire_length_um,3.79604e+06
+che_lp,bench_slot_cycles,24084
+che_lp,cell_area_um2,1.0305e+06
+che_lp,core_area_um2,2.5513e+06
+che_lp,die_area_um2,2.59412e+06
+che_lp,excepted_endpoints,4948
+che_lp,exceptions,14
+che_lp,hold_slack_ns,0.082516
+che_lp,max_delays_ns,8
+che_lp,period_ns,8.68055
+che_lp,power_mw,36.7422
+che_lp,setup_slack_ns,0.266056
+che_lp,synth_cells,54942
+che_lp,timed_endpoints,35705
+che_lp,wire_length_um,3.79291e+06

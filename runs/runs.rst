@@ -202,3 +202,43 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the closed base
      - 0
      - 1,037,634 (base), 1,037,737 (128 MHz grade)
+   * - `Power breakdown <power/breakdown.rst>`_ of the 115.2 MHz revision, and the trials on the base
+     - sign-off timing, electrical and power run of the routed base; trials stop before routing
+     - +0.841 at 8.68055
+     - 0
+     - +0.073 (fast)
+     - as the closed base
+     - n/a
+     - 1,037,634 (65,495 cells); 36.86 mW at the workload
+   * - `Low-power round 1 <eco/che_lp_round_1.rst>`_, first build, 2,040 cells sized down
+     - full sign-off run: electrical failed (3 PINV data pins at 0.658 ns against 0.595 ns) and the power goal
+     - +0.277 at 8.68055
+     - 0
+     - +0.081 (fast)
+     - n/a
+     - 0 with the kit's extra rules
+     - 36.737 mW
+   * - `Low-power round 1 <eco/che_lp_round_1.rst>`_, 1,923 cells sized down, SRAM drivers kept
+     - round routed, sign-off timing, electrical and power passed, power goal open
+     - +0.266 at 8.68055
+     - 0
+     - +0.0825 (fast)
+     - n/a
+     - 0 (router)
+     - 36.742 mW
+   * - `Release 1.4 <release_1.4.rst>`_ record, make signoff at d9d3514 with --record, 88 min
+     - che, che_eco and che_128 SIGNOFF PASS, che_lp SIGNOFF OPEN (power goal), every own check passed
+     - +1.132 at 8.9799, +0.841 at 8.68055, +0.075 at 7.8125, +0.266 at 8.68055
+     - 0
+     - +0.073 (fast); +0.083 for che_lp
+     - as the closed base
+     - 0 on all four (with the kit's extra rules)
+     - 1,037,634 (base), 1,037,737 (128 MHz grade), 1,030,505 (low-power layout)
+   * - `Release 1.4 <release_1.4.rst>`_, make signoff at 95f5125 with --release, 85 min
+     - che, che_eco and che_128 SIGNOFF PASS, che_lp SIGNOFF FAIL on its open power goal alone; every own check passed
+     - +1.132 at 8.9799, +0.841 at 8.68055, +0.075 at 7.8125, +0.266 at 8.68055
+     - 0
+     - +0.073 (fast); +0.083 for che_lp
+     - as the closed base
+     - 0
+     - 1,037,634 (base), 1,037,737 (128 MHz grade), 1,030,505 (low-power layout)

@@ -127,3 +127,10 @@ Figures are from ``make speed`` on the working build at 7e68039, and the record 
 at 91b8f9f rebuilt the same round DEF (SHA-256 910b993d...), which its sign-off
 run signed (SIGNOFF PASS, frozen 6 of 6 against round 1, cells_resized 9,
 cells_moved 4, nets_rerouted 18).
+
+Release 1.4 rebuilt both rounds after the round stage's extraction moved to OpenROAD. The
+layout tool's extraction at the start of a round had also dropped the router's patches on
+the whole database, which the new extraction leaves in place, so the round DEFs changed
+(round 1 d3b9ca23..., round 2 d639a536...) with the same edits. The record run at d9d3514
+signed round 2 with the same figures: setup +0.0753 ns, hold +0.073 ns, frozen 6 of 6
+against round 1 (cells_resized 9, cells_moved 4, nets_rerouted 18).

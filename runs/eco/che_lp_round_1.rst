@@ -181,5 +181,15 @@ path at +0.266 ns, under the guard band, and the trial's power is that of round 
 low-power layout signs round 1, 1.74 mW above the goal of 35.0 mW, which stands in
 signoff/pending.
 
-Figures are from ``make lp`` and its steps on the working build. The record and release
-runs give the signed figures (runs/release_1.4.rst).
+Figures are from ``make lp`` and its steps on the working build at d9d3514. The record run
+at d9d3514 rebuilt the same round DEF (SHA-256 5c6a57f1...). Its sign-off run of the
+low-power layout gave SIGNOFF OPEN with 29 checks passed and only the power goal open:
+36.742 mW, setup +0.266 ns, hold +0.0825 ns, frozen 6 of 6 against the base
+(cells_resized 1,923, cells_added 0, cells_removed 0, cells_moved 0, nets_rerouted 3,753,
+against the round's own count of 3,419 nets whose pins changed), DRC clean with the kit's
+extra rules, LVS clean, router 0, antenna 0, IR drop 0.042% (0.50 mV). On its GDS the
+stricter antenna deck found 0 violations and the long-wire probe 0 cells, and the own
+current-density check passed with a worst ratio of 0.24 (VSS Metal1 rail). The LEF view equals
+the base's apart from the antenna figures of nine input pins. At 111.36 MHz, under the
+base's configuration (``make lp-base-clock``), the layout has +0.557 ns of setup slack and
+draws 35.53 mW at the workload, against the base's 35.64 mW.

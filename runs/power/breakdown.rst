@@ -5,7 +5,7 @@ Power breakdown of the 115.2 MHz revision
 The 115.2 MHz revision signs the base's routed database (``build/che/final.def``, SHA-256
 a1db6b26...). Sign-off's power check on it, with the low-power layout's configuration
 (``make build/che/signoff_lp/report.json``, which runs ``signoff run signoff/che_lp.toml
---only parasitics,slack,power``), gives 36.859 mW at the workload: 22.067 mW internal,
+--only parasitics,slack,electrical,power``), gives 36.859 mW at the workload: 22.067 mW internal,
 9.355 mW switching and 0.0145 mW leakage, with 5.423 mW of SRAM access power added per
 macro. Setup slack at the slow corner is +0.841 ns and hold slack +0.073 ns.
 

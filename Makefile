@@ -873,3 +873,14 @@ $(LP)/trials/round_$(LP_NEXT)/eco.log: eco/che_lp/round_$(LP_NEXT).tcl $(LP)/rou
 lp-next-trial: $(LP)/trials/round_$(LP_NEXT)/eco.log
 
 .PHONY: lp-next-trial
+
+# stepping B of the 115.2 MHz revision: the clock-gating analysis on the revision's layout,
+# from sign-off's power per instance at the workload
+runs/power/gating.rst: $(BUILD)/signoff_lp/report.json $(BUILD)/final.v scripts/gating_analysis.py eco/che_b/gating_plan.json
+	python3 scripts/gating_analysis.py --run $(BUILD)/signoff_lp --netlist $(BUILD)/final.v \
+	  --plan eco/che_b/gating_plan.json --goal-mw 34.0 > $@.tmp
+	mv $@.tmp $@
+
+gating: runs/power/gating.rst
+
+.PHONY: gating

@@ -3,7 +3,8 @@
 
 gatesyn ties SCE of the sg13g2_slgcp_1 gates that it infers low, through a tie cell and
 the buffers between kept modules, which would stop their registers during scan shift.
-The tie cells and buffers that are left with no load are removed.
+The tie cells and buffers that are left with no load are removed. A gate whose SCE is
+scan_en, or a buffer tree that gatesyn grew on scan_en for fanout, is kept as it is.
 """
 import re
 import sys
@@ -74,6 +75,12 @@ def main(source, target):
             net = source_net
         return None
 
+    # scan_en itself or a buffer tree that synthesis grew on it for fanout
+    def buffered_scan_enable(net):
+        while net != SCAN_ENABLE and net in drivers and drivers[net][1] is not None:
+            net = drivers[net][1]
+        return net == SCAN_ENABLE
+
     # test pins tied low
     rewired = 0
     kept = 0
@@ -82,7 +89,7 @@ def main(source, target):
         if instance.cell != GATE:
             continue
         position, net = instance.pins["SCE"]
-        if net == SCAN_ENABLE:
+        if buffered_scan_enable(net):
             kept += 1
             continue
         path = tie_path(net)

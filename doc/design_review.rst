@@ -11,7 +11,10 @@ architecture change after the RTL freeze, the fit of both antennas side by
 side, and its cause. Every fault was fixed in the plan before the RTL was
 written, and the specification describes the fixed design. The fix of R9
 did not bring the block down to the requirement's estimate of about
-32,000 cells, as the specification's section Size explains.
+32,000 cells, as the specification's section Size explains. Rows T1 and
+T2 come from reading the register port's RTL against the testbench. They
+are cases that no run offered. The RTL needed no change, and the interface
+now states the behaviour that the register port bench checks.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +243,34 @@ did not bring the block down to the requirement's estimate of about
      - Cases with either antenna's residual zero (td_zero_ant0,
        td_zero_ant1) join the bench.
      - bench run td_modes, each record against the model
+   * - T1
+     - A write offered to the register port one axil_clk cycle after the
+       idle port has chosen a read (in the cycle in which s_axil_arready is
+       1), or one cycle after the read is accepted. No run offered it, and
+       the interface said that a read is accepted only while no write is
+       pending, which does not hold in this case.
+     - minor
+     - None needed, the RTL is correct. The read goes first and returns the
+       value from before the write, and the write follows. Channel
+       estimator interface, section Register port, now gives the order by
+       axil_clk edges.
+     - the register port bench (tests/axil/axil_port_tb.sv, make
+       axil-port-sim), with the write 0, 1 and 2 cycles after the read to
+       THRESHOLD, CODE, GRAM and PINV, and at random lags in random traffic
+   * - T2
+     - No run checked the axil_clk edge at which the register port first
+       answers after axil_rst_n is released. The interface said "within 4
+       axil_clk cycles" without the edge it counts from, or whether a ready
+       output or an accepted transfer is meant.
+     - minor
+     - None needed, the RTL is correct. Channel estimator interface, section
+       Resets, now counts edges from the first one after the release. The
+       ready outputs are 0 through edge 4, and a request pending at edge 4
+       is accepted exactly at edge 5.
+     - the register port bench (make axil-port-sim), with power-on and three
+       releases at random phases, a write, a read or both held across each,
+       and a monitor of the ready outputs and transfers against the edges
+       of every release
 
 The testbench (tb/che_tb.sv) has ten runs: workload, gsm, td_modes,
 reset_dfe, reset_core, reset_axil, reset_random, axil, backpressure and

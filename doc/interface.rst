@@ -363,16 +363,23 @@ Register port
 =============
 
 The port is an AXI4-Lite slave with 13-bit byte addresses and 32-bit data.
-It handles one transaction at a time.
+It handles one transaction at a time. A write is pending when s_axil_awvalid
+and s_axil_wvalid are both 1, and a read is pending when s_axil_arvalid is 1.
+Edges below are axil_clk rising edges.
 
-- A write is accepted when s_axil_awvalid and s_axil_wvalid are both 1.
-  s_axil_awready and s_axil_wready are then 1 together for one cycle.
-- A read is accepted when s_axil_arvalid is 1 and no write is pending, with
-  s_axil_arready 1 for one cycle. A write is pending when s_axil_awvalid and
-  s_axil_wvalid are both 1. A write and a read that are pending in the same
-  cycle are taken write first, and the read is accepted after the write
-  response.
-- The next transaction is accepted after the response handshake.
+- The idle port chooses at the first edge at which a request is pending. It
+  chooses the write if a write is pending at that edge, and the read
+  otherwise.
+- The chosen request is accepted at the next edge, whatever else is
+  pending then. Its ready outputs (s_axil_awready and s_axil_wready together
+  for a write, s_axil_arready for a read) are 1 in the cycle before that
+  edge only.
+- A request that becomes pending after the edge at which the other one was
+  chosen waits for the response handshake. A write that is first pending in
+  the cycle in which s_axil_arready is 1, or later, is therefore accepted
+  after the read, and the read returns the value from before the write.
+- After a response handshake at edge m the port is idle again at edge m + 1,
+  so a request pending then is accepted at edge m + 2.
 - The response follows within 8 axil_clk cycles of acceptance. A write to
   GRAM or PINV is answered after the memory has been written, so a following
   read returns the new data.
@@ -595,8 +602,13 @@ Concurrent requests
 
    * - Requests that meet
      - Outcome
-   * - AXI4-Lite write and read pending in the same cycle
-     - The write goes first, then the read.
+   * - AXI4-Lite write and read both pending at the edge at which the idle
+       port chooses
+     - The write goes first, then the read, which returns the written value.
+   * - AXI4-Lite write first pending after the idle port has chosen a read
+       (in the cycle in which s_axil_arready is 1, or later)
+     - The read goes first and returns the value from before the write, then
+       the write. Neither is lost or repeated.
    * - GRAM or PINV access while STATUS.BUSY is 1, or in the core_clk cycle
        in which a slot starts
      - SLVERR, no effect, read data 0. Software loads GRAM and PINV with
@@ -680,7 +692,22 @@ reset.
      - s_axis_tready within 4 dfe_clk cycles
      - s_axis_tready within about 8 dfe_clk cycles, the register port
        within 4 core_clk and 4 axil_clk cycles
-     - the register port within 4 axil_clk cycles
+     - the register port after the fourth axil_clk rising edge, as given
+       below
+
+After axil_rst_n is released with test_mode = 0, the axil_clk rising edges
+are counted from edge 1, the first one after the release. A release within
+the recovery time of the reset synchronizer before an edge can be counted
+from the next edge instead. With the core_clk domain out of reset
+(STATUS.CORE_READY = 1) at edge 3, s_axil_awready, s_axil_wready and
+s_axil_arready are 0 at edges 1 to 4 and can first be 1 in the cycle after
+edge 4, so no transfer is accepted before edge 5. A request that is pending
+at edge 4 is chosen there and accepted exactly at edge 5 (the write, if both
+are pending), and a later one as the section Register port gives. The
+synchronizer releases at edges 1 and 2, the port sees core_ready at edge 3
+and chooses at edge 4. The ready outputs thus rise between 3 and 4 axil_clk
+cycles after the release, and the first transfer is accepted between 4 and 5
+cycles after it.
 
 s_axis_tready also needs a free bank. A transfer that is offered in the
 first cycle after a release is held by the sender and accepted when the port

@@ -37,11 +37,15 @@ $(DIGESTS)/$(1): FORCE
 	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
+# a stepping's own layout settings, read by flow/settings.tcl after the base's
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+
 SYNTH_INPUTS := $(RTL) constraints/che_func.sdc tools/synth.tcl tools/scan_enable_gates.py tools/tools.mk
-LAYOUT_INPUTS := flow/settings.tcl constraints/che_func.sdc constraints/che_shift.sdc
+LAYOUT_INPUTS := flow/settings.tcl constraints/che_func.sdc constraints/che_shift.sdc $(FLOW_SETTINGS)
 $(eval $(call digest_rule,synth,$(SYNTH_INPUTS)))
 $(eval $(call digest_rule,floorplan,$(LAYOUT_INPUTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
-$(eval $(call digest_rule,place,$(LAYOUT_INPUTS) flow/place.tcl flow/scan.tcl))
+$(eval $(call digest_rule,place,$(LAYOUT_INPUTS) flow/place.tcl flow/scan.tcl flow/spare_cells.tcl))
 $(eval $(call digest_rule,cts,$(LAYOUT_INPUTS) flow/cts.tcl))
 $(eval $(call digest_rule,route,$(LAYOUT_INPUTS) flow/route.tcl))
 $(eval $(call digest_rule,gds,scripts/merge_gds.py))
@@ -239,6 +243,7 @@ CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_st
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
 
 SCAN_DIR ?= build/scan
+XPROP_DIR ?= build/xprop
 
 scan-sim: $(SIM_NETLIST)
 	python3 tests/scan/scan_chains.py --netlist $< --plusargs $(SCAN_DIR)/chains.args
@@ -248,9 +253,9 @@ scan-sim: $(SIM_NETLIST)
 xprop-sim: $(SIM_NETLIST)
 	@status=0; \
 	echo "four-state run on the RTL"; \
-	$(call simulate,build/xprop/rtl.log,xprop_tb,$(CELL_MODELS) $(SIM_RTL) tests/xprop/xprop_tb.sv) || status=1; \
+	$(call simulate,$(XPROP_DIR)/rtl.log,xprop_tb,$(CELL_MODELS) $(SIM_RTL) tests/xprop/xprop_tb.sv) || status=1; \
 	echo "four-state run on $<"; \
-	$(call simulate,build/xprop/netlist.log,xprop_tb,$(CELL_MODELS) $< tests/xprop/xprop_tb.sv) || status=1; \
+	$(call simulate,$(XPROP_DIR)/netlist.log,xprop_tb,$(CELL_MODELS) $< tests/xprop/xprop_tb.sv) || status=1; \
 	exit $$status
 
 # the bench's runs at LANES = 3, which the sign-off bench can't set; every run reports before any fails
@@ -290,8 +295,9 @@ signoff-ci:
 model-test:
 	python3 -m pytest -q model
 
-CI_STEPS := signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
-  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def"
+CI_STEPS = signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
+  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim \
+  che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -884,3 +890,232 @@ runs/power/gating.rst: $(BUILD)/signoff_lp/report.json $(BUILD)/final.v scripts/
 gating: runs/power/gating.rst
 
 .PHONY: gating
+
+# the stepping's RTL: a copy of the frozen RTL with the stepping's patch, made again when
+# either changes in content
+STEP := build/che_b
+STEP_RTL := $(addprefix $(STEP)/,$(RTL))
+STEP_CONFIG := signoff/che_b.toml
+STEP_MHZ := 115.2
+STEP_MAKE = $(MAKE) --no-print-directory BUILD=$(STEP) RTL="$(STEP_RTL)" FLOW_SETTINGS=flow/che_b.tcl
+
+$(STEP)/digests/rtl: FORCE
+	@mkdir -p $(@D)
+	@tmp=$$(mktemp $@.XXXXXX); sha256sum $(RTL) eco/che_b/rtl.patch > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
+
+$(STEP_RTL) &: $(STEP)/digests/rtl
+	rm -rf $(STEP)/rtl
+	cp -r rtl $(STEP)/rtl
+	patch -s -p1 -d $(STEP) < eco/che_b/rtl.patch
+	touch $(STEP_RTL)
+
+che-b-rtl: $(STEP_RTL)
+
+# synthesis at 115.2 MHz and the layout on the base's floorplan, closed at 115.2 MHz, to GDS
+che-b: $(STEP_RTL)
+	+$(STEP_MAKE) gds
+
+# the stepping's RTL checks and its placement's early sign-off, in CI after make has made
+# the stepping's RTL
+che-b-ci: $(STEP_RTL)
+	signoff run $(STEP_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_che_b -j $(THREADS)
+
+che-b-place: $(STEP_RTL)
+	+$(STEP_MAKE) place
+
+che-b-early: che-b-place
+	signoff run $(STEP_CONFIG) --early $(STEP)/placed.def -j $(THREADS)
+
+.PHONY: che-b-rtl che-b che-b-ci che-b-place che-b-early
+
+# the register port's own bench: the order of a write offered just after a read, and the first
+# answer after axil_rst_n
+AXIL_RTL ?= $(DESIGN_FILES)
+AXIL_DIR ?= build/axil
+
+.PHONY: axil-port-sim axil-port-broken
+
+axil-port-sim:
+	@$(if $(strip $(AXIL_RTL)),,$(error no RTL files for axil-port-sim))$(call simulate,$(AXIL_DIR)/port.$(SEED).log,axil_port_tb,$(CELL_MODELS) $(AXIL_RTL) tests/axil/axil_port_tb.sv)
+
+# $(call axil_broken,N,DIFF,CHECK): the bench on a copy of rtl/ with DIFF applied, which passes only
+# when the bench runs to its closing line and CHECK is among the failed checks
+define axil_broken
+( copy=$(AXIL_DIR)/broken_$(1); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ \
+    && patch -s -p1 -d $$copy < $(2) || { echo "$(2) does not apply"; exit 1; }; \
+  if $(call simulate,$$copy/port.log,axil_port_tb,$(CELL_MODELS) $(addprefix $$copy/,$(DESIGN_FILES)) tests/axil/axil_port_tb.sv) > /dev/null; then \
+    echo "$(2): the bench passed on the broken copy, failed"; exit 1; fi; \
+  grep -E '^ERROR|failed$$' $$copy/port.log | head -12; \
+  if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$copy/port.log && grep -q '^$(3).*failed$$' $$copy/port.log; then \
+    echo "$(2): the bench failed on the broken copy as it should, passed"; \
+  else \
+    echo "$(2): the bench stopped without failing $(3), failed"; exit 1; \
+  fi )
+endef
+
+axil-port-broken:
+	@status=0; \
+	$(call axil_broken,1,tests/axil/broken_write_after_read.diff,write 1 cycle after read) || status=1; \
+	$(call axil_broken,2,tests/axil/broken_reset_answer.diff,answer after reset) || status=1; \
+	exit $$status
+
+# clock insertion and skew of a routed layout, one timing session a corner on sign-off's
+# parasitics, held to the base's; both reports use the stepping's core_clk, which moves no
+# clock arrival but keeps the two sessions alike
+CLOCK_MHZ ?= 115.2
+CLOCK_STEPPING ?= build/che_b
+CLOCK_BASE_SPEF ?= $(BUILD)/signoff_lp/parasitics
+CLOCK_STEPPING_SPEF ?= build/signoff/che_b/parasitics
+CLOCK_BASE_OUT := $(BUILD)/clock_tree
+CLOCK_STEPPING_OUT ?= $(CLOCK_STEPPING)/clock_tree
+
+# The layouts, parasitics and timing models are read as they stand and never named as
+# prerequisites: other rules make them, and naming them here would rerun those stages (an
+# ECO round or the whole flow) whenever one of their own inputs is newer. The sessions take
+# seconds, so the reports are made on every call.
+# $(call clock_tree,BUILD_DIR,SPEF_DIR,OUT_DIR)
+define clock_tree
+$(3)/%.tsv: flow/clock_tree_report.tcl flow/settings.tcl constraints/che_func.sdc FORCE
+	test -s $(1)/final.odb -o -s $(1)/final.def
+	test -s $(2)/$$*.spef
+	mkdir -p $$(@D)
+	env BUILD_DIR=$(1) CORE_MHZ=$(CLOCK_MHZ) CLOCK_CORNER=$$* CLOCK_SPEF=$(2)/$$*.spef CLOCK_OUT=$$@.tmp \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/clock_tree_report.tcl > $$(@D)/$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/$$*.log; exit 1; }
+	grep '^clock_tree_report:' $$(@D)/$$*.log
+	mv $$@.tmp $$@
+
+$(3)/clock_tree.tsv: $(foreach corner,$(VIEW_CORNERS),$(3)/$(corner).tsv)
+	cat $$^ > $$@
+endef
+
+$(eval $(call clock_tree,$(BUILD),$(CLOCK_BASE_SPEF),$(CLOCK_BASE_OUT)))
+$(if $(filter-out $(CLOCK_BASE_OUT),$(CLOCK_STEPPING_OUT)),\
+  $(eval $(call clock_tree,$(CLOCK_STEPPING),$(CLOCK_STEPPING_SPEF),$(CLOCK_STEPPING_OUT))))
+
+clock-tree: $(CLOCK_BASE_OUT)/clock_tree.tsv
+
+clock-latency: $(CLOCK_BASE_OUT)/clock_tree.tsv $(CLOCK_STEPPING_OUT)/clock_tree.tsv scripts/clock_latency.py
+	python3 scripts/clock_latency.py --base $(CLOCK_BASE_OUT)/clock_tree.tsv \
+	  --stepping $(CLOCK_STEPPING_OUT)/clock_tree.tsv --corners $(VIEW_CORNERS) \
+	  --base-lib $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/che_$(corner).lib) \
+	  --stepping-lib $(foreach corner,$(VIEW_CORNERS),$(CLOCK_STEPPING)/views/che_$(corner).lib)
+
+# floorplan, pins, macros and supply grid of a layout against the base's routed DEF
+FLOORPLAN_LAYOUT ?= $(CLOCK_STEPPING)/final.def
+
+same-floorplan: scripts/compare_floorplan.py
+	python3 scripts/compare_floorplan.py --base $(BUILD)/final.def --layout $(FLOORPLAN_LAYOUT)
+
+.PHONY: clock-tree clock-latency same-floorplan
+
+# sign-off's parasitics, slack, slew, capacitance and fanout, and power of the stepping, to
+# judge its layout before a full run
+$(STEP)/signoff_power/report.json: $(STEP)/final.def $(STEP)/final.gds $(STEP_CONFIG) signoff/che_b.limits.toml designs/che_b.json \
+  constraints/che_func.sdc constraints/che_shift.sdc
+	signoff run $(STEP_CONFIG) --only parasitics,slack,electrical,power --out $(STEP)/signoff_power -j $(SIGNOFF_JOBS) \
+	  > $(STEP)/signoff_power.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures)|fail ' $(STEP)/signoff_power.log
+
+# the stepping's own make, with BUILD set to the stepping, leaves out the rules below up to
+# the views, whose targets its base rules name too
+ifneq ($(BUILD),$(STEP))
+
+# power by group and by unit of the stepping, made as the revision's breakdown
+$(STEP)/power/breakdown.rst: $(STEP)/final.def $(STEP)/signoff_power/report.json flow/power_breakdown.tcl \
+  flow/endpoint_slacks.tcl flow/settings.tcl constraints/che_func.sdc scripts/power_breakdown.py
+	mkdir -p $(@D)
+	env BUILD_DIR=$(STEP) CORE_MHZ=$(STEP_MHZ) POWER_DEF=$(STEP)/final.def \
+	  POWER_SPEF=$(STEP)/signoff_power/parasitics/typ_1p20V_25C.spef \
+	  POWER_ACTIVITY=$(STEP)/signoff_power/activity/activity.tcl POWER_OUT=$(@D)/instances.tsv \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/power_breakdown.tcl > $(@D)/power.log 2>&1 \
+	  || { tail -20 $(@D)/power.log; exit 1; }
+	env BUILD_DIR=$(STEP) CORE_MHZ=$(STEP_MHZ) SLACK_DEF=$(STEP)/final.def \
+	  SLACK_SPEF=$(STEP)/signoff_power/parasitics/slow_1p08V_125C.spef SLACK_OUT=$(@D)/endpoint_slacks.tsv \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/endpoint_slacks.tcl > $(@D)/slacks.log 2>&1 \
+	  || { tail -20 $(@D)/slacks.log; exit 1; }
+	python3 scripts/power_breakdown.py --instances $(@D)/instances.tsv --signoff $(STEP)/signoff_power \
+	  --config signoff/che_b.limits.toml \
+	  --clock-pins-mw $$(sed -n 's/^power_breakdown: register_clock_pins_w //p' $(@D)/power.log | awk '{print $$1 * 1e3}') \
+	  --slacks $(@D)/endpoint_slacks.tsv > $@
+
+che-b-power: $(STEP)/power/breakdown.rst $(BUILD)/power/breakdown.rst
+
+# the final netlist against the stepping's own RTL
+che-b-equivalence: $(STEP_RTL)
+	+$(STEP_MAKE) equivalence EQUIV_NETLIST=$(STEP)/final.v
+
+# hand-off views of the stepping, each timing view in a session of its own; both modes'
+# constraints carry core_clk at 115.2 MHz
+STEP_VIEWS := $(STEP)/views
+STEP_VIEW_SCRATCH := $(STEP)/views_scratch
+STEP_FUNC_SDC := $(STEP_VIEWS)/che_func_115M2.sdc
+STEP_VIEW_SDC := $(STEP_VIEW_SCRATCH)/che_views.sdc
+
+che-b-views: $(addprefix $(STEP_VIEWS)/,che.gds che.lef che.v che_func_115M2.sdc che_shift_115M2.sdc che_pin_order.csv) \
+  $(foreach corner,$(VIEW_CORNERS),$(STEP_VIEWS)/che_$(corner).lib $(STEP_VIEWS)/che_$(corner).spef) $(VIEWS)/che.lef
+	@if cmp -s $(STEP_VIEWS)/che.lef $(VIEWS)/che.lef; then echo "che-b-views: the LEF equals the base's"; \
+	  else echo "che-b-views: the LEF differs from the base's:"; diff $(VIEWS)/che.lef $(STEP_VIEWS)/che.lef | head -20; fi
+
+$(STEP_VIEWS)/che.gds: $(STEP)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(STEP_VIEWS)/che.v: $(STEP)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(STEP_VIEWS)/che_pin_order.csv: $(STEP)/final.def scripts/pin_order.py doc/pin_order.csv
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $< --check doc/pin_order.csv
+	python3 scripts/pin_order.py --def $< --rst $(@D)/che_pin_order.rst --csv $@
+
+$(STEP_VIEWS)/che_%_115M2.sdc: constraints/che_%.sdc
+	mkdir -p $(@D)
+	{ echo "# generated by make che-b-views from constraints/che_$*.sdc: core_clk at $(STEP_MHZ) MHz"; \
+	  echo "set ::env(CORE_MHZ) $(STEP_MHZ)"; \
+	  echo; cat $<; } > $@
+
+$(STEP_VIEWS)/che.lef: $(STEP)/final.odb flow/abstract.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(call view_session,flow/abstract.tcl,$(STEP_VIEW_SCRATCH)/abstract.log,BUILD_DIR=$(STEP) VIEW_DIR=$(STEP_VIEWS))
+
+$(STEP_VIEW_SDC): $(STEP_FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n 'driving_cell' $@
+
+$(STEP_VIEWS)/che_%.lib $(STEP_VIEWS)/che_%.spef: $(STEP)/final.odb $(STEP_VIEW_SDC) flow/timing_model.tcl flow/settings.tcl
+	mkdir -p $(STEP_VIEWS)
+	$(call view_session,flow/timing_model.tcl,$(STEP_VIEW_SCRATCH)/timing_model_$*.log,BUILD_DIR=$(STEP) VIEW_DIR=$(STEP_VIEWS) VIEW_CORNER=$* VIEW_SDC=$(STEP_VIEW_SDC) VIEW_SCRATCH=$(STEP_VIEW_SCRATCH))
+endif
+
+# the stepping's sign-off, its frozen check against the base's routed database
+signoff-che-b-run: $(STEP_RTL)
+	signoff run $(STEP_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(STEP) -D base=$(BUILD) $(SIGNOFF_FLAGS)
+
+STEP_STEPS := che-b-views signoff-che-b-run "current-density SIGNOFF_OUT=build/signoff/che_b CURRENT_DEF=$(STEP)/final.def" \
+  clock-latency same-floorplan che-b-equivalence che-b-power \
+  che-b-axil "check-pin-order PIN_ORDER_DEF=$(STEP)/final.def" "check-floorplan FLOORPLAN_DEF=$(STEP)/final.def" \
+  "scan-sim SIM_NETLIST=$(STEP)/final.v SCAN_DIR=$(STEP)/scan" che-b-xprop
+
+# the register port's bench and the four-state run on the stepping's RTL
+che-b-axil: $(STEP_RTL)
+	$(MAKE) --no-print-directory axil-port-sim AXIL_RTL="$(STEP_RTL)" AXIL_DIR=$(STEP)/axil
+
+che-b-xprop: $(STEP_RTL)
+	$(MAKE) --no-print-directory xprop-sim SIM_NETLIST=$(STEP)/final.v SIM_RTL="$(STEP_RTL)" XPROP_DIR=$(STEP)/xprop
+
+signoff-che-b-steps:
+	$(call run_steps,$(STEP_STEPS))
+
+signoff-che-b-antennas:
+	$(call run_steps,"antenna-strict ANTENNA_BUILD=$(STEP)" "antenna-probe ANTENNA_BUILD=$(STEP)")
+
+# the layout first, then its sign-off beside the antenna decks on its GDS
+signoff-che-b:
+	$(MAKE) --no-print-directory che-b
+	$(MAKE) --no-print-directory -j 2 signoff-che-b-steps signoff-che-b-antennas
+
+.PHONY: che-b-axil che-b-xprop che-b-power che-b-equivalence che-b-views signoff-che-b-run signoff-che-b-steps signoff-che-b-antennas signoff-che-b

@@ -1319,3 +1319,152 @@ The result port is the tightest. Its outputs come straight from registers
 placed at the east edge, so the 4.06 ns at 128 MHz holds the clock insertion delay,
 clock to Q and a short wire. m_axis_tready reaches the output registers
 through one level of enable logic.
+
+Stepping B
+==========
+
+Stepping B (level che_b) is the 115.2 MHz revision with finer clock gating,
+synthesized from its own RTL and laid out anew on the base's floorplan. Its
+RTL is the frozen RTL with the patch eco/che_b/rtl.patch, which make applies
+to a copy in build/che_b/rtl. It has the same ports, registers, record
+format and cycle counts as the frozen RTL, and it replaces the base or the
+115.2 MHz revision in the top without change. The locked limits hold its
+power at the workload to at most 34.0 mW, against the revision's 36.86 mW.
+
+Clock gating
+------------
+
+The clock-gating analysis of the revision's layout (runs/power/gating.rst)
+found the power in registers that are clocked inside active windows without
+new data. The stepping moves them behind gates as listed below. Every new
+gate is sg13g2_slgcp_1 behind the che_clock_gate wrapper, or inferred by
+synthesis from a register enable and mapped to the same cell, with SCE on
+scan_en. The estimated saving is the analysis's figure for the registers
+alone, less the gates' own power. The clock network below the new gates is
+estimated to save up to another 3.2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 18 12
+
+   * - Registers
+     - Bits
+     - Enable
+     - Gate
+     - Saving, mW
+   * - register bank code store (CODE)
+     - 1,024
+     - axil reset, or a write to the word
+     - one per 32-bit word, explicit
+     - 2.43
+   * - register bank settings (CTRL, CONFIG, THRESHOLD)
+     - 52
+     - axil reset, or any register write
+     - explicit
+     - 0.47 with the three rows below
+   * - memory request to the core (address, data, strobes, kind, request)
+     - 47
+     - axil reset, an access to GRAM or PINV, or the end of one
+     - explicit
+     -
+   * - response (access_error, access_rdata)
+     - 33
+     - an access outside GRAM and PINV, or the end of one inside
+     - explicit
+     -
+   * - event counters and SLOT_CYCLES
+     - 72
+     - any counted core event
+     - explicit
+     -
+   * - lane operands and products (operand, product, product_re, product_im)
+     - 1,032
+     - solving, the fit borrowing the multipliers, or the two edges after
+       a borrow
+     - one per lane and antenna, explicit, beside the pipeline gate
+     - 1.51
+   * - ACC write data (acc_din0, acc_din1)
+     - 96
+     - an ACC write, or the cycle after it, when the word returns to 0
+     - inferred
+     - 0.45
+   * - OUT write data and address (out_din0, out_din1, out_addr)
+     - 72
+     - an OUT write, or the cycle after it
+     - inferred
+     - 0.34
+   * - PINV address and read data (pinv_addr, pinv_read)
+     - 72
+     - a PINV read or the cycle after it for the address, a GSM slot for
+       the read data
+     - inferred
+     - 0.27
+   * - ACC and GRAM read data (acc_read, gram_read)
+     - 128
+     - TD-SCDMA deconvolution
+     - inferred, behind the pipeline gate
+     - 0.28
+   * - CAP read data (cap_read)
+     - 64
+     - correlation, or a GSM slot
+     - inferred, behind the pipeline gate
+     - 0.14
+   * - coefficient broadcast (broadcast_i, broadcast_q)
+     - 64
+     - solving
+     - inferred, behind the pipeline gate
+     - 0.14
+
+The code store, settings and memory request registers have a synchronous
+reset, so each of their enables includes the axil_clk domain's reset. The
+response and counter registers are reset asynchronously. Every enable also
+covers each other change of its register's next state. The address and
+write data registers return to 0 in the cycle after a request, and start_req,
+which falls after its acknowledge, keeps an ungated clock. No state is
+added: every enable is made of registers that the frozen RTL already has.
+
+Two groups hold values that the frozen RTL replaces with unused ones. The
+lane operands load their inputs only while a product is needed, where the
+frozen RTL loads the fit's operands at every pipeline edge, and the products
+follow them. Every reader of a product reads it while the gate is open:
+the accumulators and the tap threshold in solving, and the fit while it
+borrows the multipliers. The read data registers of ACC, GRAM, CAP and PINV
+and the coefficient broadcast hold outside the passes that read them. A
+register-by-register proof against the frozen RTL therefore finds these
+registers unequal, and function at the ports rests on the locked testbench,
+which runs unchanged on the stepping's RTL, its synthesized netlist and its
+final netlist. The final netlist is proved equivalent to the stepping's own
+RTL.
+
+Spare cells
+-----------
+
+The stepping carries 600 spare cells for later metal-only changes, about 1%
+of its cells, in 60 clusters of ten: two each of sg13g2_nand2_2,
+sg13g2_nor2_2 and sg13g2_inv_2, and one each of sg13g2_mux2_2,
+sg13g2_xor2_1, sg13g2_a21o_2 and sg13g2_sdfrbpq_1. They are placed after
+global placement. The clusters are shared out between the units in
+proportion to their cells, and within a unit they stand at the cells nearest
+the centres of as many groups of the unit's cells. Every input is tied low,
+the flop's clock and reset too, so the spare flops stay out of the clock
+trees and the scan chains and hold 0. The spare gates are under dont_touch
+and the flops are not, because a flop under dont_touch stops the clock tree
+builder. The spare cells are named spare_CLUSTER_INDEX.
+
+Drop-in replacement
+-------------------
+
+The stepping keeps the base's outline, pins and pin order, macro places and
+orientations and supply grid, which the project's floorplan comparison holds
+to the base's routed database. Its clock tree is built anew. The mean
+insertion delay of each clock at each corner must stay within 2% of the
+core_clk period (0.174 ns) of the base's. The skew at the port registers of
+each clock and at the core_clk to axil_clk crossing must stay within the
+base's figures and within the 150 ps that the integration notes allow
+between the core_clk and axil_clk pins.
+
+A tree built anew on the stepping's netlist arrives about 0.3 ns earlier
+than the base's at the slow corner. The tree stage therefore puts buffers at the root of core_clk until its mean
+arrival over all its sinks at the slow corner reaches the base's (2.066 ns
+on placement parasitics), and then balances axil_clk and dfe_clk against
+core_clk at their crossings as in the base.

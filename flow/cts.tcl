@@ -120,7 +120,32 @@ foreach other [lrange $balanced_clocks 1 end] {
   lappend pairs [list $reference $reference_pins $other $other_pins]
 }
 
+# a stepping's tree starts as late as the base's, whose insertion delay the top balances
+# against: the reference clock gets buffers at its root until its mean arrival over all its
+# sinks at the slow corner reaches the base's, and the crossings are balanced to it below
 set balance_buffers {}
+foreach {clock target} $insertion_targets {
+  # a two-port SRAM has a clock pin of each of its clocks
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[dict exists [pin_clocks $pin slow] $clock]} {
+      lappend sinks $pin
+    }
+  }
+  while {1} {
+    set mean [mean_arrival $sinks $clock slow]
+    puts [format "cts: %s mean arrival %.3f ns, the base's %.3f ns" $clock $mean $target]
+    if {$mean >= $target - $balance_tolerance} {
+      break
+    }
+    set stem ${clock}_insertion_[llength $balance_buffers]
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports $clock]] -buffer_cell $balance_buffer \
+      -buffer_name $stem -net_name $stem]
+    lappend balance_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+  }
+}
+
 foreach pair $pairs {
   lassign $pair first unused second
   while {1} {

@@ -29,6 +29,10 @@ scan_stitch
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+if {$spare_cluster_count > 0} {
+  source flow/spare_cells.tcl
+}
+
 # constants at their loads
 # Synthesis drives every constant from one tie cell through a buffer tree, which repair
 # would grow further. The trees are taken out, and the loads are split by location into
@@ -183,7 +187,9 @@ proc place_ties {} {
             continue
           }
           set load [$iterm getInst]
-          if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$load getMaster] getName] -> kind]} {
+          # spare inverters stay: their inputs are tied, their outputs free
+          if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$load getMaster] getName] -> kind]
+              && ![string match spare_* [$load getName]]} {
             lappend old_drivers $load
             lappend queue $load [expr {$kind eq "inv" ? !$value : $value}]
           } else {
@@ -299,6 +305,16 @@ optimize_mirroring
 place_ties
 detailed_placement
 check_placement -verbose
+
+# spare gates under dont_touch only after the last tie groups, whose loads are reconnected; a
+# spare flop stays free, since one under dont_touch stops the clock tree builder
+if {$spare_cluster_count > 0} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def

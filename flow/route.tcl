@@ -155,7 +155,9 @@ while {[llength $queue] > 0} {
       continue
     }
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$load getInst] getMaster] getName]]} {
+      # spare inverters have tied inputs and free outputs
+      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$load getInst] getMaster] getName]]
+          && ![string match spare_* [[$load getInst] getName]]} {
         lappend constant_drivers [$load getInst]
         lappend queue [$load getInst]
       }

@@ -155,3 +155,16 @@ set antenna_margin 10
 set constant_net_reach 200
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules_file $platform_dir/rcx_patterns.rules
+
+# mean clock arrival that a stepping's tree is brought up to, none in the base: {clock ns}
+set insertion_targets {}
+
+# spare cells, none in the base: {cell count} per cluster, and the clusters for about 1% of
+# the cells
+set spare_cluster {}
+set spare_cluster_count 0
+
+# a stepping's own settings, read after the base's
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

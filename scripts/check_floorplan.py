@@ -18,6 +18,8 @@ KEEPOUT_UM = 20.0
 CHAINS = 8
 CHAIN_BALANCE = 0.05
 CLOCK_GATE = "sg13g2_slgcp_1"
+TIE_LOW = "sg13g2_tielo"
+SPARE_PREFIX = "spare_"
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -524,7 +526,22 @@ def check_scan(design, lef, settings, twins, before_stitching, report):
             net = pins_of[driver[0]].get(step[0])
         return None
 
-    flops = [inst for inst, comp in components.items() if "SCD" in lef.get(comp["master"], {}).get("pins", {})]
+    # spare cells stand apart: every input tied low, no chain, no clock
+    spares = [inst for inst, comp in components.items() if inst.startswith(SPARE_PREFIX) and comp["master"] != TIE_LOW]
+    loose_inputs = []
+    for inst in spares:
+        for pin, info in lef.get(components[inst]["master"], {}).get("pins", {}).items():
+            if info["direction"] != "INPUT" or info["use"] not in ("SIGNAL", "CLOCK"):
+                continue
+            driver = drivers.get(pins_of[inst].get(pin))
+            if driver is None or master(driver[0]) != TIE_LOW:
+                loose_inputs.append(f"{inst}/{pin}")
+    spare_flops = [inst for inst in spares if "SCD" in lef.get(components[inst]["master"], {}).get("pins", {})]
+    report.item(not loose_inputs, "spare cells", f"{len(spares)} spare cells, {len(spare_flops)} of them flops, every input tied low"
+                if not loose_inputs else f"inputs not tied low: {', '.join(loose_inputs[:5])} ({len(loose_inputs)})")
+
+    flops = [inst for inst, comp in components.items()
+             if "SCD" in lef.get(comp["master"], {}).get("pins", {}) and not inst.startswith(SPARE_PREFIX)]
     plain = [inst for inst, comp in components.items() if comp["master"] in twins]
     report.item(bool(flops) and not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} flops without scan")
     off_enable = [inst for inst in flops if root(pins_of[inst].get("SCE"), False) != "scan_en"]

@@ -352,18 +352,21 @@ signoff-antennas:
 
 # both antenna decks take half an hour on one thread each, so they run beside the sign-off runs.
 # Three sign-off runs at once ran out of memory on 48 GB, so the rounds of the speed grade and
-# of the low-power layout run one after the other beside the first two sign-off runs, and the
-# last two sign-off runs after them.
+# of the low-power layout and the stepping's layout run one after the other beside the first
+# two sign-off runs, the speed grade's and the low-power layout's sign-off runs after them,
+# and the stepping's last.
 signoff:
 	$(MAKE) --no-print-directory gds
 	@status=0; \
 	$(MAKE) --no-print-directory -j 4 signoff-base signoff-eco signoff-antennas rounds || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-speed signoff-lp || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-che-b-steps signoff-che-b-antennas || status=1; \
 	exit $$status
 
 rounds:
 	$(MAKE) --no-print-directory speed
 	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory che-b
 
 .PHONY: rounds
 
@@ -1022,20 +1025,23 @@ $(STEP)/signoff_power/report.json: $(STEP)/final.def $(STEP)/final.gds $(STEP_CO
 # the views, whose targets its base rules name too
 ifneq ($(BUILD),$(STEP))
 
-# power by group and by unit of the stepping, made as the revision's breakdown
-$(STEP)/power/breakdown.rst: $(STEP)/final.def $(STEP)/signoff_power/report.json flow/power_breakdown.tcl \
+# power by group and by unit of the stepping, made as the revision's breakdown, from the
+# stepping's sign-off run
+STEP_POWER_RUN ?= build/signoff/che_b
+
+$(STEP)/power/breakdown.rst: $(STEP)/final.def $(STEP_POWER_RUN)/report.json flow/power_breakdown.tcl \
   flow/endpoint_slacks.tcl flow/settings.tcl constraints/che_func.sdc scripts/power_breakdown.py
 	mkdir -p $(@D)
 	env BUILD_DIR=$(STEP) CORE_MHZ=$(STEP_MHZ) POWER_DEF=$(STEP)/final.def \
-	  POWER_SPEF=$(STEP)/signoff_power/parasitics/typ_1p20V_25C.spef \
-	  POWER_ACTIVITY=$(STEP)/signoff_power/activity/activity.tcl POWER_OUT=$(@D)/instances.tsv \
+	  POWER_SPEF=$(STEP_POWER_RUN)/parasitics/typ_1p20V_25C.spef \
+	  POWER_ACTIVITY=$(STEP_POWER_RUN)/activity/activity.tcl POWER_OUT=$(@D)/instances.tsv \
 	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/power_breakdown.tcl > $(@D)/power.log 2>&1 \
 	  || { tail -20 $(@D)/power.log; exit 1; }
 	env BUILD_DIR=$(STEP) CORE_MHZ=$(STEP_MHZ) SLACK_DEF=$(STEP)/final.def \
-	  SLACK_SPEF=$(STEP)/signoff_power/parasitics/slow_1p08V_125C.spef SLACK_OUT=$(@D)/endpoint_slacks.tsv \
+	  SLACK_SPEF=$(STEP_POWER_RUN)/parasitics/slow_1p08V_125C.spef SLACK_OUT=$(@D)/endpoint_slacks.tsv \
 	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/endpoint_slacks.tcl > $(@D)/slacks.log 2>&1 \
 	  || { tail -20 $(@D)/slacks.log; exit 1; }
-	python3 scripts/power_breakdown.py --instances $(@D)/instances.tsv --signoff $(STEP)/signoff_power \
+	python3 scripts/power_breakdown.py --instances $(@D)/instances.tsv --signoff $(STEP_POWER_RUN) \
 	  --config signoff/che_b.limits.toml \
 	  --clock-pins-mw $$(sed -n 's/^power_breakdown: register_clock_pins_w //p' $(@D)/power.log | awk '{print $$1 * 1e3}') \
 	  --slacks $(@D)/endpoint_slacks.tsv > $@

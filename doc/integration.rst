@@ -36,6 +36,11 @@ Revisions
      - 115.2 MHz
      - 57.6 MHz
      - a power-recovery ECO round on the routed base, signed off at 8.6806 ns
+   * - Stepping B
+     - 115.2 MHz
+     - 57.6 MHz
+     - its own RTL with finer clock gating, synthesized and laid out anew on
+       the base's floorplan, signed off at 8.6806 ns
 
 dfe_clk is 20.48 MHz in both. The ECO revision keeps the RTL, netlist
 function, outline, pins, macros, power grid and clock tree of the base. Each
@@ -59,6 +64,70 @@ accesses and the clock are the same. Its GDS, netlist and SPEF are its own. Its 
 the base's apart from the antenna figures of nine input pins (dfe_rst_n, test_mode and seven
 s_axis_tdata bits), whose nets were rerouted or whose gates were sized down. It also meets
 111.36 MHz, so the 111.36 MHz stepping can take it.
+
+Stepping B
+==========
+
+Stepping B is a drop-in replacement for the base and the 115.2 MHz revision.
+Its ports, pins, pin order, outline, macro places and orientations and
+supply grid are the base's, which sign-off's frozen check and the project's
+floorplan comparison (make same-floorplan) hold to the base's routed
+database. Its LEF equals the base's but for the antenna figures of the pins,
+since its nets are routed anew. Function at the ports, the register map, the
+record format and the cycle counts are the base's. Its power at the workload
+is about 7 mW lower, because the register bank's code store and settings,
+the lanes' multipliers outside solving and the SRAM request and read
+registers are clocked only when they load new data.
+
+Its clock tree is its own. The tree stage brings core_clk's mean insertion
+delay up to the base's, so that the top's clock balancing holds for either.
+Figures of the stepping's first sign-off run, at 115.2 MHz, on sign-off's
+parasitics (make clock-latency):
+
+.. list-table:: Mean clock insertion delay, ns, base and stepping B
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Corner
+     - core_clk, base
+     - core_clk, B
+     - axil_clk, base
+     - axil_clk, B
+     - dfe_clk, base
+     - dfe_clk, B
+   * - slow_1p08V_125C
+     - 2.109
+     - 2.248
+     - 2.161
+     - 2.239
+     - 2.096
+     - 2.193
+   * - typ_1p20V_25C
+     - 1.347
+     - 1.434
+     - 1.361
+     - 1.409
+     - 1.313
+     - 1.370
+   * - fast_1p32V_m40C
+     - 0.909
+     - 0.971
+     - 0.934
+     - 0.958
+     - 0.890
+     - 0.927
+
+The spread of clock arrival over the port registers is at most 57 ps
+(axil_clk, slow corner), against the base's 55 ps (core_clk), and the
+core_clk to axil_clk crossing at most 106 ps against 119 ps. Both stay within
+the 150 ps that the section Clocks allows, though some port figures are a
+few picoseconds above the base's.
+
+The stepping carries 600 spare cells for later metal-only changes, named
+spare_CLUSTER_INDEX, in 60 clusters of NAND, NOR, inverter, multiplexer, XOR,
+AND-OR cells and one scan flop each, spread over the units in proportion to
+their cells. Their inputs are tied low and their outputs are free, and the
+spare flops are on no clock tree and no scan chain.
 
 Clocks
 ======
@@ -206,7 +275,8 @@ The Makefile builds each view from a clean checkout, for each revision.
      - full layout, standard cells and macros merged
    * - LEF
      - abstract with outline, pins and blockages, the same for every
-       revision but for the low-power layout's antenna figures of nine pins
+       revision but for the antenna figures of nine pins in the low-power
+       layout and of every pin in stepping B
    * - Liberty
      - timing model of the block at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written with only its own corner loaded and
@@ -222,7 +292,7 @@ The Makefile builds each view from a clean checkout, for each revision.
        constraints take core_clk from CORE_MHZ (111.36 by default), and the
        ECO revision's copy sets it to 115.2 ahead of them; the speed grade's
        copies of both modes set it to 128, since the bounds follow it, and the
-       low-power layout's copies of both modes set it to 115.2
+       low-power layout's and stepping B's copies of both modes set it to 115.2
    * - Pin order
      - every pin with its edge, order, layer, width and centre (section Pin
        order), the same for every revision

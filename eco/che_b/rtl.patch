@@ -213,7 +213,7 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
    logic [31:0]          config_next;
    logic [31:0]          read_value;
 -  logic [3:0][7:0][31:0] code;
-+  logic [31:0]          code [32];
++  logic [31:0][31:0]    code;
    logic [15:0]          slots_done;
    logic [7:0]           drop_short_count;
    logic [7:0]           drop_long_count;
@@ -237,7 +237,7 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
      if (!rst_n) begin
        ctrl_enable <= 1'b0;
        cfg_mode <= 1'b0;
-@@ -123,15 +135,36 @@
+@@ -123,15 +135,39 @@
      end
    end
  
@@ -252,8 +252,9 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
 +  assign code_write = access_valid && access_write && code_space;
 +
 +  for (genvar word = 0; word < 32; word++) begin : g_code_word
-+    logic word_write;
-+    logic word_clk;
++    logic        word_write;
++    logic        word_clk;
++    logic [31:0] word_value;
 +
 +    assign word_write = code_write && (access_addr[6:2] == 5'(word));
 +
@@ -266,11 +267,13 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
 +
 +    always_ff @(posedge word_clk) begin
 +      if (!rst_n) begin
-+        code[word] <= '0;
++        word_value <= '0;
 +      end else if (word_write) begin
-+        code[word] <= (code[word] & ~byte_mask) | (access_wdata & byte_mask);
++        word_value <= (word_value & ~byte_mask) | (access_wdata & byte_mask);
 +      end
      end
++
++    assign code[word] = word_value;
    end
  
 -  assign cfg_chips = code[cfg_code_select];
@@ -280,7 +283,7 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
  
    // start command
    // the request falls while the core is in reset, which cancels it
-@@ -149,7 +182,16 @@
+@@ -149,7 +185,16 @@
    // gram and pinv through the core
    assign mem_finish = mem_req & (mem_ack | ~core_ready);
  
@@ -298,7 +301,7 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
      if (!rst_n) begin
        mem_req <= 1'b0;
        mem_write <= 1'b0;
-@@ -173,7 +215,7 @@
+@@ -173,7 +218,7 @@
    always_comb begin
      read_value = 32'd0;
      if (code_space) begin
@@ -307,7 +310,7 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
      end else if (reg_space) begin
        case (reg_index)
          ADDR_ID:          read_value = ID_VALUE;
-@@ -193,13 +235,31 @@
+@@ -193,13 +238,31 @@
    end
  
    // response
@@ -340,7 +343,7 @@ diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
        if (access_valid && !mem_space) begin
          access_error <= ~mapped;
          access_rdata <= read_value;
-@@ -211,7 +271,16 @@
+@@ -211,7 +274,16 @@
    end
  
    // counters

@@ -19,6 +19,8 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
 
 
+SPARE_PREFIX = "spare_"
+
 def net_name(text):
     return text.strip().lstrip("\\").strip()
 
@@ -139,8 +141,11 @@ def main():
     chains, balance = stitch_settings(arguments.settings)
 
     cells, loads = read_netlist(arguments.netlist)
-    scan_flops = {name for name in cells if is_flop(cells, name)}
-    print(f"scan chains of {arguments.netlist}: {len(cells)} cells, {len(scan_flops)} scan flops")
+    # spare flops have every input tied low and belong to no chain
+    spares = {name for name in cells if is_flop(cells, name) and name.startswith(SPARE_PREFIX)}
+    scan_flops = {name for name in cells if is_flop(cells, name)} - spares
+    print(f"scan chains of {arguments.netlist}: {len(cells)} cells, {len(scan_flops)} scan flops, "
+          f"{len(spares)} spare flops left out")
     if not scan_flops:
         raise SystemExit(f"{arguments.netlist}: no scan flops")
 

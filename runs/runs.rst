@@ -242,3 +242,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the closed base
      - 0
      - 1,037,634 (base), 1,037,737 (128 MHz grade), 1,030,505 (low-power layout)
+   * - `Stepping B, layout 4 <che_b_layout_1.rst>`_
+     - sign-off, 115.2 MHz
+     - +0.598
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 1,105,600

@@ -109,6 +109,15 @@ Open:
   power). What limits it is in the breakdown: the registers (16.2 mW), the
   clock network (7.5 mW) and the SRAMs (7.8 mW), which a power round keeps.
   The low-power layout is therefore not signed off.
+- Stepping B of the 115.2 MHz revision (`che_b`, `make che-b`), with finer
+  clock gating in its own RTL and a new layout on the base's floorplan, is not
+  yet signed off. Its full sign-off run passed every check but the record,
+  which needs the next `make signoff --record`: 29.71 mW at the workload
+  against at most 34.0 mW, setup +0.598 ns, hold +0.117 ns
+  (runs/che_b_layout_1.rst). Its own clock check keeps every mean insertion
+  delay within 0.174 ns of the base's, but some port and crossing skews are a
+  few picoseconds above the base's figures (`che_b_clock_skew` in
+  `signoff/pending`).
 - The timing rounds size cells only. The stage's buffering path is untried on
   this design, since the layout tool's own repair added 687 buffers for a 1 ps
   miss.

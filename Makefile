@@ -984,6 +984,7 @@ $(3)/%.tsv: flow/clock_tree_report.tcl flow/settings.tcl constraints/che_func.sd
 	test -s $(2)/$$*.spef
 	mkdir -p $$(@D)
 	env BUILD_DIR=$(1) CORE_MHZ=$(CLOCK_MHZ) CLOCK_CORNER=$$* CLOCK_SPEF=$(2)/$$*.spef CLOCK_OUT=$$@.tmp \
+	  CLOCK_PORT_SINKS=$$(@D)/$$*_port_sinks.tsv \
 	  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/clock_tree_report.tcl > $$(@D)/$$*.log 2>&1 \
 	  || { tail -20 $$(@D)/$$*.log; exit 1; }
 	grep '^clock_tree_report:' $$(@D)/$$*.log
@@ -1046,7 +1047,12 @@ $(STEP)/power/breakdown.rst: $(STEP)/final.def $(STEP_POWER_RUN)/report.json flo
 	  --clock-pins-mw $$(sed -n 's/^power_breakdown: register_clock_pins_w //p' $(@D)/power.log | awk '{print $$1 * 1e3}') \
 	  --slacks $(@D)/endpoint_slacks.tsv > $@
 
-che-b-power: $(STEP)/power/breakdown.rst $(BUILD)/power/breakdown.rst
+$(STEP)/power/compare.rst: $(STEP)/power/breakdown.rst $(BUILD)/power/breakdown.rst scripts/power_compare.py
+	python3 scripts/power_compare.py --names revision "stepping B" \
+	  --instances $(BUILD)/power/instances.tsv $(STEP)/power/instances.tsv \
+	  --signoff $(BUILD)/signoff_lp $(STEP_POWER_RUN) --config $(LP_CONFIG) signoff/che_b.limits.toml > $@
+
+che-b-power: $(STEP)/power/compare.rst
 
 # the final netlist against the stepping's own RTL
 che-b-equivalence: $(STEP_RTL)

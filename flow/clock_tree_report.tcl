@@ -195,6 +195,18 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
 set port_sinks [lsort -unique $port_sinks]
 puts "clock_tree_report: [llength $port_sinks] sinks at the ports, $gate_ends clock gate ends left out"
 
+# CLOCK_PORT_SINKS names a file for the arrival at every port sink, to find what spreads them
+if {[info exists ::env(CLOCK_PORT_SINKS)]} {
+  set sinks_file [open $::env(CLOCK_PORT_SINKS) w]
+  puts $sinks_file [join {corner clock kind pin arrival leaf_driver} \t]
+  foreach name $port_sinks {
+    set driver [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]]
+    puts $sinks_file [join [list $corner [dict get $sink_clock $name] [dict get $sink_kind $name] $name \
+      [format %.4f [dict get $sink_arrival $name]] $driver] \t]
+  }
+  close $sinks_file
+}
+
 # the registers at the ports are held to the skew limit; SRAMs there are clocked early on
 # purpose, so they are reported apart
 foreach clock $clocks {

@@ -34,6 +34,8 @@ UNITS = [
 
 def group_of(row):
     name, cell = row["instance"], row["cell"]
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("RM_IHPSG13_"):
         return "SRAMs"
     if row["clock"] == "1":
@@ -76,19 +78,11 @@ def mw(watts):
     return f"{watts * 1e3 + 0.0:.3f}".replace("-0.000", "0.000")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--instances", required=True, help="the layout tool's power per instance")
-    parser.add_argument("--signoff", required=True, help="sign-off's power folder (instances.tsv) and report.json beside it")
-    parser.add_argument("--config", required=True, help="sign-off configuration with the SRAM access power added per macro")
-    parser.add_argument("--clock-pins-mw", type=float, required=True, help="switching power of the register clock pins")
-    parser.add_argument("--slacks", help="endpoint setup slacks at the slow corner")
-    parser.add_argument("--bins", default="0,0.1,0.2,0.25,0.3,0.4,0.5,0.6,0.8,1,1.5,2,3,5,10")
-    args = parser.parse_args()
-
-    ours = read_tsv(args.instances)
-    theirs = {row["instance"]: row for row in read_tsv(args.signoff + "/power/instances.tsv")}
-    with open(args.config, "rb") as handle:
+def collect(instances_path, signoff_dir, config_path):
+    """Cells and power of every group and unit, the layout tool's figures and sign-off's total."""
+    ours = read_tsv(instances_path)
+    theirs = {row["instance"]: row for row in read_tsv(signoff_dir + "/power/instances.tsv")}
+    with open(config_path, "rb") as handle:
         added_per_macro = tomllib.load(handle)["power"]["macro_mw"]
 
     groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -115,10 +109,27 @@ def main():
             bucket[4] += signoff_w
     if unmatched:
         sys.exit(f"power_breakdown: {unmatched} instances have no sign-off figure")
+    return groups, units, added_mw
+
+
+GROUP_ORDER = ["clock tree buffers", "clock gates", "registers", "combinational logic"] + \
+    ["repair: " + kind for kind, _ in REPAIR_KINDS] + ["ties and diodes", "spare cells", "SRAMs"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--instances", required=True, help="the layout tool's power per instance")
+    parser.add_argument("--signoff", required=True, help="sign-off's power folder (instances.tsv) and report.json beside it")
+    parser.add_argument("--config", required=True, help="sign-off configuration with the SRAM access power added per macro")
+    parser.add_argument("--clock-pins-mw", type=float, required=True, help="switching power of the register clock pins")
+    parser.add_argument("--slacks", help="endpoint setup slacks at the slow corner")
+    parser.add_argument("--bins", default="0,0.1,0.2,0.25,0.3,0.4,0.5,0.6,0.8,1,1.5,2,3,5,10")
+    args = parser.parse_args()
+
+    groups, units, added_mw = collect(args.instances, args.signoff, args.config)
 
     total = [sum(bucket[index] for bucket in groups.values()) for index in range(5)]
-    order = ["clock tree buffers", "clock gates", "registers", "combinational logic"] + \
-        ["repair: " + kind for kind, _ in REPAIR_KINDS] + ["ties and diodes", "SRAMs"]
+    order = GROUP_ORDER
     rows = []
     for name in order + sorted(set(groups) - set(order)):
         if name not in groups:

@@ -147,3 +147,22 @@ three corners. Its strict skew rule misses, as listed in signoff/pending:
 Every skew is within 150 ps. The Liberty views of the stepping give core_clk
 tables on other slew points than the base's, which the check does not
 compare. The LEF equals the base's but for the pins' antenna figures.
+
+Port skew after layout 4
+========================
+
+The clock report now writes the arrival at every port register with its leaf
+driver (``build/che_b/clock_tree/*_port_sinks.tsv``). At the slow corner the
+87 axil_clk port registers sit on 22 leaf nets at three depths: the response
+registers behind the response gate from 2.198 to 2.211 ns, the slave's
+registers on ungated leaves from 2.212 to 2.238 ns, and irq alone at
+2.255 ns. The base had 235 axil_clk leaves, because its 1,024 code bits had
+no gate, and its port registers came within 13 ps. In the stepping the code
+store stands behind 32 word gates, axil_clk has 27 leaves, and the tree
+builder balances all sinks of the clock rather than the port registers.
+
+The tree builder's level balancing was tried on layout 4's placement as a
+second attempt. The layout tool reports that it always balances branches
+behind gates, and the tree came out the same (the same clock tree DEF,
+SHA-256 bb51752f...). With the response registers off their gate (layout 2)
+the port skew did not fall either, so ``che_b_clock_skew`` stays listed.

@@ -27,6 +27,20 @@ che_128,setup_slack_ns,0.075286
 che_128,synth_cells,54942
 che_128,timed_endpoints,35705
 che_128,wire_length_um,3.79612e+06
+che_b,bench_slot_cycles,24084
+che_b,cell_area_um2,1.10557e+06
+che_b,core_area_um2,2.5513e+06
+che_b,die_area_um2,2.59412e+06
+che_b,excepted_endpoints,5016
+che_b,exceptions,14
+che_b,hold_slack_ns,0.117221
+che_b,max_delays_ns,8
+che_b,period_ns,8.68055
+che_b,power_mw,29.7102
+che_b,setup_slack_ns,0.5984
+che_b,synth_cells,55208
+che_b,timed_endpoints,35989
+che_b,wire_length_um,3.92029e+06
 che_eco,bench_slot_cycles,24084
 che_eco,cell_area_um2,1.03763e+06
 che_eco,core_area_um2,2.5513e+06

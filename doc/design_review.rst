@@ -14,7 +14,9 @@ did not bring the block down to the requirement's estimate of about
 32,000 cells, as the specification's section Size explains. Rows T1 and
 T2 come from reading the register port's RTL against the testbench. They
 are cases that no run offered. The RTL needed no change, and the interface
-now states the behaviour that the register port bench checks.
+now states the behaviour that the register port bench checks. Rows B1 to
+B6 come from the review of stepping B's plan against the released design and
+its power breakdown.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +245,70 @@ now states the behaviour that the register port bench checks.
      - Cases with either antenna's residual zero (td_zero_ant0,
        td_zero_ant1) join the bench.
      - bench run td_modes, each record against the model
+   * - B1
+     - An enable on a lane's operand register holds it while no select is
+       set, where the frozen RTL loads it every pipeline clock. A proof
+       register by register against the frozen RTL finds a counterexample
+       in every state in which the two registers differ, so such a proof
+       cannot succeed for any added enable.
+     - serious
+     - The stepping's final netlist is proved equivalent to the stepping's
+       own RTL. Function at the ports rests on the locked testbench, which
+       runs unchanged on that RTL and on both of its netlists.
+     - make che-b-equivalence; sign-off's bench, gatesim, equiv and rtl
+       checks of che_b (release 1.5)
+   * - B2
+     - CODE, CONFIG, THRESHOLD and CTRL are reset on their own clock edge.
+       With an enable made of writes alone, axil_rst_n gives them no edge,
+       and the bench's reset_axil run fails. start_req, recomputed every
+       cycle, would stay high after its acknowledge, so the next START is
+       lost and a core reset no longer cancels it.
+     - serious
+     - Every added enable includes its domain's synchronous reset and every
+       other condition under which the register's next state differs from
+       its value.
+     - bench runs reset_axil, reset_core, reset_random and axil on the
+       stepping's RTL and both netlists (sign-off of che_b)
+   * - B3
+     - The revision's 36.86 mW includes 5.42 mW of SRAM access power that
+       the project's configuration adds. A configuration without it reads
+       31.44 mW for the unchanged design and meets 34.0 mW with no saving.
+     - serious
+     - The locked limits hold the five per-macro additions at 115.2 MHz,
+       and no configuration can set another value.
+     - sign-off's lock check; runs/power/che_b.rst shows the same 5.423 mW
+       in both columns
+   * - B4
+     - The units' own gates already exist and the workload idles only about
+       4% of the time between slots, so much of the saving first counted is
+       already taken.
+     - risk
+     - Each lever was estimated from sign-off's power per instance before
+       the patch, and the estimates had to reach the goal (runs/power/
+       gating.rst, 6.05 mW from the registers).
+     - the gating analysis (make gating); stepping B at 29.71 mW, the
+       registers 5.92 mW lower
+   * - B5
+     - A new gate level adds 0.33 to 0.44 ns of clock-to-gated-clock delay
+       at the slow corner, and the tree builder shifts the earlier of the
+       two synchronous clocks to balance their crossing. No sign-off check
+       sees the block's changed insertion delay, which the top balances
+       against.
+     - serious
+     - The tree stage raises core_clk's mean insertion delay to the base's.
+       An own check holds the mean insertion of every clock at every corner
+       within 2% of the core_clk period of the base's, and the skew at the
+       ports and the crossing within the base's figures and 150 ps.
+     - make clock-latency, seen failing on a changed constraint; the
+       insertion passes, and the port skews stay open as che_b_clock_skew
+       in signoff/pending
+   * - B6
+     - CI's bench run of the stepping needs the patched RTL, which exists
+       only after make has applied the patch.
+     - minor
+     - Every check that reads the stepping's RTL depends on make's copy in
+       build/che_b/rtl.
+     - make ci on a clean checkout (che-b-ci, che-b-early, che-b-axil)
    * - T1
      - A write offered to the register port one axil_clk cycle after the
        idle port has chosen a read (in the cycle in which s_axil_arready is

@@ -81,7 +81,7 @@ registers are clocked only when they load new data.
 
 Its clock tree is its own. The tree stage brings core_clk's mean insertion
 delay up to the base's, so that the top's clock balancing holds for either.
-Figures of the stepping's first sign-off run, at 115.2 MHz, on sign-off's
+Figures of release 1.5's record run, at 115.2 MHz, on sign-off's
 parasitics (make clock-latency):
 
 .. list-table:: Mean clock insertion delay, ns, base and stepping B

@@ -250,3 +250,19 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,105,600
+   * - `Release 1.5 <release_1.5.rst>`_ record, make signoff at f96f690 with --record, 129 min
+     - che, che_eco, che_128 and che_b SIGNOFF PASS, che_lp SIGNOFF OPEN (power goal); own checks passed but stepping B's clock comparison
+     - +1.132 at 8.9799, +0.841 at 8.68055, +0.075 at 7.8125, +0.266 and +0.598 at 8.68055
+     - 0
+     - +0.073 (fast); +0.083 for che_lp, +0.117 for che_b
+     - as the closed base; che_b as its layout 4
+     - 0 on all five (with the kit's extra rules)
+     - 1,037,634 (base), 1,037,737 (128 MHz grade), 1,030,505 (low-power layout), 1,105,567 (stepping B)
+   * - `Release 1.5 <release_1.5.rst>`_, make signoff at 5bde3d5 with --release, 117 min
+     - che, che_eco, che_128 and che_b SIGNOFF PASS (record check passed), che_lp SIGNOFF FAIL on its open power goal alone; own checks passed but stepping B's clock comparison
+     - the same as the record
+     - 0
+     - the same as the record
+     - as the record
+     - 0
+     - the same as the record

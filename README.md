@@ -22,8 +22,9 @@ revision `che_eco`, for the 128 MHz speed grade `che_128` and for stepping B
 `che_b` ([release 1.5](runs/release_1.5.rst)). The low-power layout `che_lp`
 is not signed off: its power at the workload is 36.74 mW against the goal of
 at most 35.0 mW, which stands in `signoff/pending`, and every other check of
-it passed. Stepping B's own clock comparison misses the base's port skews by
-a few picoseconds (`che_b_clock_skew` in `signoff/pending`). The RTL is
+it passed. Stepping B's own clock comparison finds its port skews 0.3 to
+44 ps above the base's, all within 150 ps (`che_b_clock_skew` in
+`signoff/pending`). The RTL is
 frozen at 21f6e71, and stepping B's RTL is that RTL with the patch
 `eco/che_b/rtl.patch`.
 

@@ -343,3 +343,82 @@ reset_dfe, reset_core, reset_axil, reset_random, axil, backpressure and
 windows. Together they cover 99.5% of the RTL lines and 99.1% of its
 branches. The mutation check finds 27 of 30 mutants (the bar is 26) and 18 of
 20 in the control logic (the bar is 14), as runs/mutants.rst records.
+
+Stepping B1
+===========
+
+Rows E1 to E5 come from the review of stepping B1's plan, a metal-only
+change of stepping B's routed layout on its spare cells that sets the ID to
+0x434845B1, against stepping B's database and the project's checks.
+
+.. list-table:: Stepping B1
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new decode loads access_addr[12:2] and access_valid, whose
+       buffer trees run across the register bank. A timing round destroys
+       and reroutes each touched net, which drops the net's Metal4 and
+       Metal5 segments and moves its neighbours and the clock trunks, so
+       the frozen check fails on Metal4, Via3 and Metal5.
+     - blocker
+     - Every existing wire stays, except the pieces cut to free a
+       reconnected pin. New branches on Metal1 to Metal3 tap a net where
+       it already runs on those layers, and they are routed with all other
+       nets held as special wiring and spliced back. A fallback to Metal4
+       would be a stated change of the frozen layers.
+     - sign-off's frozen check (base_layers, clock_tree and the held
+       layers) on stepping B1's final layout, and the run record's list of
+       changed masks (runs/che_b1_eco.rst)
+   * - E2
+     - Bits 4, 5 and 7 of the ID are 0 in stepping B, so no logic exists
+       for them. The change needs the decode of a valid access of offset
+       0x000 ORed into the D pins of three read data flops, which also
+       load on memory reads and writes. Spare gates and tie cells alone
+       cannot do it, and a decode without the valid term fails equivalence
+       on the flops' next state.
+     - serious
+     - The D pins of the changed flops are reconnected by name, and the
+       decode takes new taps on existing nets. The decode includes the
+       valid term. dont_touch is lifted from the edited spare cells alone.
+     - sign-off's equivalence check against stepping B1's RTL synthesized
+       anew (make che-b1-synth); the edit file eco/che_b1/edits.tsv
+       (instance, pin, net)
+   * - E3
+     - The four-state run (tests/xprop/xprop_tb.sv) and the register port
+       bench (tests/axil/axil_port_tb.sv) had the ID 0x43484501 built in,
+       so both fail on stepping B1, and with the new value built in they
+       would fail on every other level.
+     - serious
+     - Each bench takes the level's ID from make as +expected_id and fails
+       a run without it. make passes 43484501 for che, che_eco, che_128,
+       che_lp and che_b, and 434845B1 for che_b1. The register port bench
+       reads the ID in every run, where its random traffic read it only by
+       chance.
+     - make axil-port-sim, che-b-axil and che-b1-axil; make xprop-sim,
+       che-b-xprop and che-b1-xprop (make xprop-rtl runs the RTL alone);
+       each bench seen failing on stepping B1's RTL with 43484501 and
+       without an ID
+   * - E4
+     - No diode can be added, and the clusters hold none. A Metal3 branch
+       tapped onto a net that reaches its driver only through Metal4 or
+       Metal5 leaves the spare input unprotected while Metal3 is etched.
+     - serious
+     - Each branch taps its net where the net reaches the driver on Metal1
+       to Metal3, and stays within the antenna ratio limit of the spare
+       input that it drives.
+     - sign-off's antenna check, the stricter antenna deck and the
+       long-wire probe on stepping B1's GDS
+   * - E5
+     - Stepping B1's clock tree is stepping B's, so its clock comparison
+       with the base fails as stepping B's does, and the release run grows
+       by about an hour.
+     - minor
+     - The misses are listed for stepping B1 as for stepping B, and the
+       release schedule allows the extra hour.
+     - signoff/pending; the release record's run times

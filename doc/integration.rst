@@ -129,6 +129,29 @@ AND-OR cells and one scan flop each, spread over the units in proportion to
 their cells. Their inputs are tied low and their outputs are free, and the
 spare flops are on no clock tree and no scan chain.
 
+Stepping B1
+===========
+
+Stepping B1 is a drop-in replacement for stepping B. It is stepping B's
+routed layout with new connections on Metal1 to Metal3 alone, made on
+stepping B's spare cells, so its ports, pins, pin order, outline, macro
+places, supply grid, clock tree and timing budgets are stepping B's. Only
+the ID register differs, and its low byte names the stepping. The base, its
+revisions and stepping B read the same ID.
+
+.. list-table:: ID register (offset 0x000) by stepping
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stepping
+     - ID
+   * - Base, 115.2 MHz revision, 128 MHz speed grade, low-power layout
+     - 0x43484501
+   * - Stepping B
+     - 0x43484501
+   * - Stepping B1
+     - 0x434845B1
+
 Clocks
 ======
 

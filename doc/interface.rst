@@ -407,8 +407,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x43484501
-     - [31:0] block identifier
+     - 0x43484501, or 0x434845B1 in stepping B1
+     - [31:0] block identifier. The low byte names the stepping: 0x01 for
+       the base, its revisions and stepping B, 0xB1 for stepping B1.
    * - 0x004
      - CTRL
      - RW

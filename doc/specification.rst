@@ -1468,3 +1468,58 @@ than the base's at the slow corner. The tree stage therefore puts buffers at the
 arrival over all its sinks at the slow corner reaches the base's (2.066 ns
 on placement parasitics), and then balances axil_clk and dfe_clk against
 core_clk at their crossings as in the base.
+
+Stepping B1
+===========
+
+Stepping B1 (level che_b1) is stepping B with a new ID, so that software
+can tell the two apart. Its ID register reads 0x434845B1 where stepping B
+reads 0x43484501, that is, bits 4, 5 and 7 of a read of offset 0x000 are 1.
+Its ports, every other register, the record format and the cycle counts
+are stepping B's. Its RTL is stepping B's RTL with the patch
+eco/che_b1/rtl.patch, which changes only the ID value in che_regbank and
+which make applies to a copy in build/che_b1/rtl. That RTL is synthesized
+with stepping B's settings for the proofs, and the layout is not made from
+the resulting netlist.
+
+Metal-only change
+-----------------
+
+Stepping B1 is stepping B's routed layout with a change to the metal layers
+alone, made on stepping B's spare cells. Every cell stays where it stands,
+with its master and orientation, and the clock tree, ports, pins, pin order
+and outline are stepping B's. New connections are made on Metal1 to Metal3
+only. No mask above Metal3 changes: Metal4, Metal5, TopMetal1, TopMetal2
+and every via layer from Via3 up (Via3, Via4, TopVia1 and TopVia2) are held
+to stepping B's routed database by sign-off's frozen check.
+
+The three ID bits have no logic in stepping B, where they are constant 0.
+The change therefore builds the decode of a valid access of offset 0x000
+from spare gates and ORs it into the D pins of the access_rdata flops of
+bits 4, 5 and 7. These flops also load at the end of a memory access, so
+the decode includes access_valid. Only the spare cells that the change uses
+lose their dont_touch.
+
+Verification
+------------
+
+The locked testbench runs unchanged on stepping B1's RTL and must fail at
+its ID checks and nowhere else: every error that it reports is an ID check
+that reads 0x434845B1, at least one such check fails, and every run ends
+normally. The stepping's own testbench is the locked testbench with its
+expected ID changed, which make writes to build/che_b1/tb from the one-line
+patch eco/che_b1/tb.patch. It must pass every run on the stepping's RTL,
+the fit's assertion included, and meet sign-off's coverage and mutation
+bars. The four-state run and the register port bench take the ID of each
+level from make and fail without one.
+
+The final netlist is proved equivalent to the netlist of stepping B1's RTL
+synthesized anew with stepping B's settings, and to that RTL itself.
+
+Drop-in replacement
+-------------------
+
+Stepping B1 replaces stepping B in the top without change. Its ports,
+pins, pin order, outline, macros, supply grid, clock tree and timing
+budgets are stepping B's. Software that checks the ID must accept
+0x434845B1 as well as 0x43484501.

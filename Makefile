@@ -22,7 +22,7 @@ EQUIV_NETLIST ?= $(BUILD)/placed.v
 include tools/tools.mk
 
 .PHONY: faster-clocks synth floorplan place cts route gds views equivalence early check-floorplan pin-order check-pin-order current-density supply-feed paths antenna-strict antenna-probe \
-  scan-sim xprop-sim signoff-ci \
+  scan-sim xprop-sim xprop-rtl signoff-ci \
   signoff-run signoff-eco-run signoff-base signoff-eco signoff-antennas signoff model-test ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -141,7 +141,7 @@ early: $(BUILD)/placed.def
 FLOORPLAN_DEF ?= $(BUILD)/placed.def
 
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) $(if $(FLOORPLAN_USED_SPARES),--used-spares $(FLOORPLAN_USED_SPARES))
 
 PIN_ORDER_DEF ?= $(BUILD)/final.def
 
@@ -245,18 +245,35 @@ CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_st
 SCAN_DIR ?= build/scan
 XPROP_DIR ?= build/xprop
 
+# the ID register's value at each level, which the four-state run and the register port bench
+# take from make: 0x43484501 for the base, its revisions and stepping B
+EXPECTED_ID ?= 43484501
+
+# $(call expected_id_args,FILE): the plusargs file with the ID, empty when no ID is given, so that
+# the bench fails
+define expected_id_args
+mkdir -p $(dir $(1)) && printf '%s\n' $(addprefix +expected_id=,$(EXPECTED_ID)) > $(1)
+endef
+
 scan-sim: $(SIM_NETLIST)
 	python3 tests/scan/scan_chains.py --netlist $< --plusargs $(SCAN_DIR)/chains.args
 	@$(call simulate,$(SCAN_DIR)/shift.log,scan_shift_tb,$(CELL_MODELS) $< tests/scan/scan_shift_tb.sv,$(SCAN_DIR)/chains.args)
 
 # both runs report before either fails
 xprop-sim: $(SIM_NETLIST)
-	@status=0; \
+	@$(call expected_id_args,$(XPROP_DIR)/expected_id.args) || exit 1; \
+	status=0; \
 	echo "four-state run on the RTL"; \
-	$(call simulate,$(XPROP_DIR)/rtl.log,xprop_tb,$(CELL_MODELS) $(SIM_RTL) tests/xprop/xprop_tb.sv) || status=1; \
+	$(call simulate,$(XPROP_DIR)/rtl.log,xprop_tb,$(CELL_MODELS) $(SIM_RTL) tests/xprop/xprop_tb.sv,$(XPROP_DIR)/expected_id.args) || status=1; \
 	echo "four-state run on $<"; \
-	$(call simulate,$(XPROP_DIR)/netlist.log,xprop_tb,$(CELL_MODELS) $< tests/xprop/xprop_tb.sv) || status=1; \
+	$(call simulate,$(XPROP_DIR)/netlist.log,xprop_tb,$(CELL_MODELS) $< tests/xprop/xprop_tb.sv,$(XPROP_DIR)/expected_id.args) || status=1; \
 	exit $$status
+
+# the run on the RTL alone, for a level whose netlist is not made yet
+xprop-rtl:
+	@$(call expected_id_args,$(XPROP_DIR)/expected_id.args) || exit 1; \
+	echo "four-state run on the RTL"; \
+	$(call simulate,$(XPROP_DIR)/rtl.log,xprop_tb,$(CELL_MODELS) $(SIM_RTL) tests/xprop/xprop_tb.sv,$(XPROP_DIR)/expected_id.args)
 
 # the bench's runs at LANES = 3, which the sign-off bench can't set; every run reports before any fails
 LANES3 := build/lanes3
@@ -297,7 +314,8 @@ model-test:
 
 CI_STEPS = signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
   "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim \
-  che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil
+  che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil \
+  che-b1-ci che-b1-early che-b1-axil che-b1-locked-bench
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -354,19 +372,21 @@ signoff-antennas:
 # Three sign-off runs at once ran out of memory on 48 GB, so the rounds of the speed grade and
 # of the low-power layout and the stepping's layout run one after the other beside the first
 # two sign-off runs, the speed grade's and the low-power layout's sign-off runs after them,
-# and the stepping's last.
+# then stepping B's, and stepping B1's last.
 signoff:
 	$(MAKE) --no-print-directory gds
 	@status=0; \
 	$(MAKE) --no-print-directory -j 4 signoff-base signoff-eco signoff-antennas rounds || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-speed signoff-lp || status=1; \
 	$(MAKE) --no-print-directory -j 2 signoff-che-b-steps signoff-che-b-antennas || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-che-b1-steps signoff-che-b1-antennas || status=1; \
 	exit $$status
 
 rounds:
 	$(MAKE) --no-print-directory speed
 	$(MAKE) --no-print-directory lp
 	$(MAKE) --no-print-directory che-b
+	$(MAKE) --no-print-directory che-b1
 
 .PHONY: rounds
 
@@ -940,14 +960,16 @@ AXIL_DIR ?= build/axil
 .PHONY: axil-port-sim axil-port-broken
 
 axil-port-sim:
-	@$(if $(strip $(AXIL_RTL)),,$(error no RTL files for axil-port-sim))$(call simulate,$(AXIL_DIR)/port.$(SEED).log,axil_port_tb,$(CELL_MODELS) $(AXIL_RTL) tests/axil/axil_port_tb.sv)
+	@$(if $(strip $(AXIL_RTL)),,$(error no RTL files for axil-port-sim))$(call expected_id_args,$(AXIL_DIR)/expected_id.args) || exit 1; \
+	$(call simulate,$(AXIL_DIR)/port.$(SEED).log,axil_port_tb,$(CELL_MODELS) $(AXIL_RTL) tests/axil/axil_port_tb.sv,$(AXIL_DIR)/expected_id.args)
 
 # $(call axil_broken,N,DIFF,CHECK): the bench on a copy of rtl/ with DIFF applied, which passes only
 # when the bench runs to its closing line and CHECK is among the failed checks
 define axil_broken
 ( copy=$(AXIL_DIR)/broken_$(1); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ \
     && patch -s -p1 -d $$copy < $(2) || { echo "$(2) does not apply"; exit 1; }; \
-  if $(call simulate,$$copy/port.log,axil_port_tb,$(CELL_MODELS) $(addprefix $$copy/,$(DESIGN_FILES)) tests/axil/axil_port_tb.sv) > /dev/null; then \
+  $(call expected_id_args,$$copy/expected_id.args) || exit 1; \
+  if $(call simulate,$$copy/port.log,axil_port_tb,$(CELL_MODELS) $(addprefix $$copy/,$(DESIGN_FILES)) tests/axil/axil_port_tb.sv,$$copy/expected_id.args) > /dev/null; then \
     echo "$(2): the bench passed on the broken copy, failed"; exit 1; fi; \
   grep -E '^ERROR|failed$$' $$copy/port.log | head -12; \
   if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$copy/port.log && grep -q '^$(3).*failed$$' $$copy/port.log; then \
@@ -1114,10 +1136,10 @@ STEP_STEPS := che-b-views signoff-che-b-run "current-density SIGNOFF_OUT=build/s
 
 # the register port's bench and the four-state run on the stepping's RTL
 che-b-axil: $(STEP_RTL)
-	$(MAKE) --no-print-directory axil-port-sim AXIL_RTL="$(STEP_RTL)" AXIL_DIR=$(STEP)/axil
+	$(MAKE) --no-print-directory axil-port-sim AXIL_RTL="$(STEP_RTL)" AXIL_DIR=$(STEP)/axil EXPECTED_ID=43484501
 
 che-b-xprop: $(STEP_RTL)
-	$(MAKE) --no-print-directory xprop-sim SIM_NETLIST=$(STEP)/final.v SIM_RTL="$(STEP_RTL)" XPROP_DIR=$(STEP)/xprop
+	$(MAKE) --no-print-directory xprop-sim SIM_NETLIST=$(STEP)/final.v SIM_RTL="$(STEP_RTL)" XPROP_DIR=$(STEP)/xprop EXPECTED_ID=43484501
 
 signoff-che-b-steps:
 	$(call run_steps,$(STEP_STEPS))
@@ -1131,3 +1153,264 @@ signoff-che-b:
 	$(MAKE) --no-print-directory -j 2 signoff-che-b-steps signoff-che-b-antennas
 
 .PHONY: che-b-axil che-b-xprop che-b-power che-b-equivalence che-b-views signoff-che-b-run signoff-che-b-steps signoff-che-b-antennas signoff-che-b
+
+# stepping B1: stepping B's routed layout with the ID changed on its spare cells. Its RTL is
+# stepping B's with eco/che_b1/rtl.patch, made again when either changes in content, and
+# resynthesized with stepping B's settings for the proofs.
+STEP1 := build/che_b1
+STEP1_RTL := $(addprefix $(STEP1)/,$(RTL))
+STEP1_CONFIG := signoff/che_b1.toml
+STEP1_ID := 434845B1
+STEP1_MAKE = $(MAKE) --no-print-directory BUILD=$(STEP1) RTL="$(STEP1_RTL)" FLOW_SETTINGS=flow/che_b.tcl
+
+$(STEP1)/digests/rtl: $(STEP_RTL) FORCE
+	@mkdir -p $(@D)
+	@tmp=$$(mktemp $@.XXXXXX); sha256sum $(STEP_RTL) eco/che_b1/rtl.patch > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
+
+$(STEP1_RTL) &: $(STEP1)/digests/rtl
+	mkdir -p $(STEP1)/rtl
+	cp $(STEP_RTL) $(STEP1)/rtl/
+	patch -s -p1 -d $(STEP1) < eco/che_b1/rtl.patch
+	touch $(STEP1_RTL)
+
+che-b1-rtl: $(STEP1_RTL)
+
+che-b1-synth: $(STEP1_RTL)
+	+$(STEP1_MAKE) synth
+
+# the stepping's own bench: the locked bench with its expected ID changed
+$(STEP1)/digests/tb: FORCE
+	@mkdir -p $(@D)
+	@tmp=$$(mktemp $@.XXXXXX); sha256sum tb/che_tb.sv eco/che_b1/tb.patch > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
+
+$(STEP1)/tb/che_tb.sv: $(STEP1)/digests/tb
+	mkdir -p $(@D)
+	cp tb/che_tb.sv $@
+	patch -s -p1 -d $(STEP1) < eco/che_b1/tb.patch
+	touch $@
+
+che-b1-tb: $(STEP1)/tb/che_tb.sv
+
+# the locked bench, unchanged, on the stepping's RTL: it must fail at its ID checks, which read
+# the new ID, and nowhere else, and every run must reach its closing line; the error lines of all
+# runs are kept in id_errors.txt
+LOCKED_RTL ?= $(STEP1_RTL)
+LOCKED_DIR ?= $(STEP1)/bench_locked
+LOCKED_SECONDS ?= 60
+LOCKED_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("designs/che_b1.json"))["bench"]["plusargs"]))')
+LOCKED_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/che_b1.json"))["clocks"][0]["period_ns"])')
+LOCKED_READ = $(shell echo $(STEP1_ID) | tr A-F a-f)
+LOCKED_ID_LINE = ^ERROR \[[a-z_]+\] [0-9.]+ ns: ID (.* \(0000\): read $(LOCKED_READ), expected 43484501 under mask ffffffff|read in the first cycle after the axil reset: $(LOCKED_READ) response 0)$$
+
+$(LOCKED_DIR)/obj/che_tb: $(CELL_MODELS) $(LOCKED_RTL) tb/che_tb.sv
+	mkdir -p $(LOCKED_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(@D) --top-module che_tb -o che_tb \
+	  $(CELL_MODELS) $(LOCKED_RTL) tb/che_tb.sv > $(LOCKED_DIR)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(LOCKED_DIR)/build.log | head -20; exit 1; }
+
+che-b1-locked-bench: $(LOCKED_DIR)/obj/che_tb
+	@$(if $(LOCKED_RUNS),,$(error no bench runs in designs/che_b1.json))status=0; id_errors=0; \
+	: > $(LOCKED_DIR)/id_errors.txt; \
+	for run in $(LOCKED_RUNS); do \
+	  log=$(LOCKED_DIR)/run.$$(echo $$run | tr -d +).log; \
+	  timeout $(LOCKED_SECONDS) $< $$(echo $$run | tr , ' ') +period_ns=$(LOCKED_PERIOD) > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  ids=$$(grep -Ec '$(LOCKED_ID_LINE)' $$log); \
+	  id_errors=$$((id_errors + ids)); \
+	  grep -E '^ERROR|BENCH FAIL|%Error|Assertion failed' $$log | sed "s/^/$$run: /" >> $(LOCKED_DIR)/id_errors.txt; \
+	  if [ $$errors -eq 0 ]; then closing='^BENCH PASS$$'; else closing="^BENCH FAIL: [a-z_]+, $$errors errors$$"; fi; \
+	  if [ $$code -ne 0 ] || ! echo "$$last" | grep -Eq "$$closing" || grep -Eq '%Error|Assertion failed' $$log; then \
+	    echo "che-b1-locked-bench: $$run stopped with exit $$code, last line '$$last', failed"; status=1; \
+	  elif [ $$ids -ne $$errors ]; then \
+	    echo "che-b1-locked-bench: $$run has $$errors errors, $$ids of them at the ID, failed"; status=1; \
+	    grep '^ERROR' $$log | grep -Ev '$(LOCKED_ID_LINE)' | head -5; \
+	  elif [ $$ids -gt 0 ]; then \
+	    echo "che-b1-locked-bench: $$run failed at the ID checks alone ($$ids errors) $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "che-b1-locked-bench: $$run passed $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	echo "che-b1-locked-bench: $$id_errors ID errors in all, error lines in $(LOCKED_DIR)/id_errors.txt"; \
+	if [ $$id_errors -eq 0 ]; then echo "che-b1-locked-bench: no ID check failed, failed"; status=1; fi; \
+	exit $$status
+
+# the stepping's RTL checks on its own bench, in CI after make has made the stepping's RTL and bench
+che-b1-ci: $(STEP1_RTL) $(STEP1)/tb/che_tb.sv
+	signoff run $(STEP1_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_che_b1 -j $(THREADS)
+
+# the stepping's placement is stepping B's, cell for cell, and its constraints are stepping B's
+che-b1-early: che-b-place
+	signoff run $(STEP1_CONFIG) --early $(STEP)/placed.def -j $(THREADS)
+
+# the register port's bench and the four-state run with the stepping's ID; the four-state run
+# needs the stepping's final netlist
+che-b1-axil: $(STEP1_RTL)
+	$(MAKE) --no-print-directory axil-port-sim AXIL_RTL="$(STEP1_RTL)" AXIL_DIR=$(STEP1)/axil EXPECTED_ID=$(STEP1_ID)
+
+che-b1-xprop: $(STEP1_RTL)
+	$(MAKE) --no-print-directory xprop-sim SIM_NETLIST=$(STEP1)/final.v SIM_RTL="$(STEP1_RTL)" XPROP_DIR=$(STEP1)/xprop EXPECTED_ID=$(STEP1_ID)
+
+.PHONY: che-b1-rtl che-b1-synth che-b1-tb che-b1-locked-bench che-b1-ci che-b1-early che-b1-axil che-b1-xprop
+
+# the metal-only change on stepping B's routed database, as a scripted stage: the connections of
+# eco/che_b1/edits.tsv are made, the wire pieces that served a freed pin are cut, the new nets
+# and the tapped nets' branches are routed on Metal2 and Metal3 with every other wire held, and
+# the new wiring is spliced back into stepping B's DEF
+STEP1_ECO := $(STEP1)/eco
+STEP1_ECO_INPUTS := eco/che_b1/edits.tsv flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_final.tcl \
+  scripts/metal_eco.py flow/settings.tcl flow/che_b.tcl
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+# the router's result follows its thread count, so the change is routed on four threads always
+STEP1_THREADS := 4
+STEP1_SESSION = env BUILD_DIR=$(STEP1) FLOW_SETTINGS=flow/che_b.tcl ECO_START=$(STEP)/final.odb ECO_EDITS=eco/che_b1/edits.tsv \
+  ECO_OUT=$(STEP1_ECO) $(LAYOUT) -exit -no_init -no_splash -threads $(STEP1_THREADS)
+
+# the start is stepping B's routed database as make rebuilds it, by content
+$(STEP1)/digests/eco: $(STEP)/final.def FORCE
+	@mkdir -p $(@D)
+	@tmp=$$(mktemp $@.XXXXXX); sha256sum $(STEP)/final.def $(STEP1_ECO_INPUTS) > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
+
+$(STEP1)/final.odb $(STEP1)/final.def $(STEP1)/final.v &: $(STEP1)/digests/eco
+	rm -rf $(STEP1_ECO)
+	mkdir -p $(STEP1_ECO)
+	$(STEP1_SESSION) flow/metal_eco_edit.tcl > $(STEP1_ECO)/edit.log 2>&1 || { tail -20 $(STEP1_ECO)/edit.log; exit 1; }
+	grep '^metal_eco_edit:' $(STEP1_ECO)/edit.log
+	python3 scripts/metal_eco.py cut --def $(STEP1_ECO)/edited.def --tech-lef $(TECH_LEF) --pins $(STEP1_ECO)/pins.tsv \
+	  --freed $(STEP1_ECO)/freed.tsv --edits eco/che_b1/edits.tsv --reroute-ties '^constant_' \
+	  --out-def $(STEP1_ECO)/patched.def --routes $(STEP1_ECO)/routes.tsv --cuts $(STEP1_ECO)/cuts.tsv
+	$(STEP1_SESSION) flow/metal_eco_route.tcl > $(STEP1_ECO)/route.log 2>&1 || { tail -20 $(STEP1_ECO)/route.log; exit 1; }
+	grep -E '^metal_eco_route:|DRT-9910' $(STEP1_ECO)/route.log
+	python3 scripts/metal_eco.py splice --def $(STEP1_ECO)/patched.def --routed $(STEP1_ECO)/routed_scratch.def \
+	  --tech-lef $(TECH_LEF) --routes $(STEP1_ECO)/routes.tsv --out-def $(STEP1_ECO)/final.def --report $(STEP1_ECO)/branches.tsv
+	$(STEP1_SESSION) flow/metal_eco_final.tcl > $(STEP1_ECO)/final.log 2>&1 || { tail -20 $(STEP1_ECO)/final.log; exit 1; }
+	grep -E '^metal_eco_final:|ANT-000[12]|check_wiring' $(STEP1_ECO)/final.log
+	! grep -E '^(Overlap|Open|Short)' $(STEP1_ECO)/final.log
+
+$(STEP1)/final.gds: $(STEP1)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --gds $@ --top che
+
+# stepping B first, then its change
+che-b1: $(STEP1_RTL)
+	+$(MAKE) --no-print-directory che-b
+	+$(MAKE) --no-print-directory che-b1-synth che-b1-tb che-b1-layout
+
+che-b1-layout: $(STEP1)/final.gds
+
+# the masks that differ from stepping B's, layer by layer; the comparison is first seen to find a
+# standard cell moved by one site in a copy of stepping B's GDS
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+che-b1-masks: $(STEP1)/final.gds
+	mkdir -p $(STEP1)/masks
+	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP)/final.gds --top che \
+	  --move-one-cell $(STEP1)/masks/moved_cell.gds
+	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/masks/moved_cell.gds --top che \
+	  --lyp $(KIT_LAYERS) > $(STEP1)/masks/moved_cell.log
+	tail -1 $(STEP1)/masks/moved_cell.log
+	grep -Eq '^compare_masks: [1-9][0-9]* of [0-9]+ masks differ' $(STEP1)/masks/moved_cell.log
+	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/final.gds --top che \
+	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 735 5 925 185 | tail -2
+
+# slack of the changed paths at every corner, beside stepping B's, on each layout's sign-off
+# parasitics: one session a corner and layout
+STEP1_TIMING := $(STEP1)/timing
+
+che-b1-timing: $(STEP1)/final.def
+	rm -rf $(STEP1_TIMING)
+	mkdir -p $(STEP1_TIMING)
+	awk -F'\t' 'NR > 1 && $$2 != "rerouted" {print $$1}' $(STEP1_ECO)/routes.tsv > $(STEP1_TIMING)/nets.txt
+	grep -v '^#' eco/che_b1/edits.tsv | awk -F'\t' '$$1 !~ /^spare_/ && NF == 3 {print $$1 "/" $$2}' > $(STEP1_TIMING)/pins.txt
+	for layout in che_b che_b1; do for corner in $(VIEW_CORNERS); do \
+	  env BUILD_DIR=build/$$layout CORE_MHZ=$(STEP_MHZ) ECO_TIMING_CORNER=$$corner \
+	    ECO_TIMING_SPEF=build/signoff/$$layout/parasitics/$$corner.spef ECO_TIMING_NETS=$(STEP1_TIMING)/nets.txt \
+	    ECO_TIMING_PINS=$(STEP1_TIMING)/pins.txt ECO_TIMING_OUT=$(STEP1_TIMING)/$$layout.$$corner.tsv \
+	    $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/metal_eco_timing.tcl \
+	    > $(STEP1_TIMING)/$$layout.$$corner.log 2>&1 || { tail -20 $(STEP1_TIMING)/$$layout.$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/metal_eco.py timing --start $(addprefix $(STEP1_TIMING)/che_b.,$(addsuffix .tsv,$(VIEW_CORNERS))) \
+	  --changed $(addprefix $(STEP1_TIMING)/che_b1.,$(addsuffix .tsv,$(VIEW_CORNERS))) > $(STEP1_TIMING)/timing.rst
+	cat $(STEP1_TIMING)/timing.rst
+
+# spares used and left, by cluster
+che-b1-spares: $(STEP1)/final.def
+	python3 scripts/metal_eco.py spares --def $(STEP1)/final.def --edits eco/che_b1/edits.tsv > $(STEP1)/spares.rst
+	cat $(STEP1)/spares.rst
+
+.PHONY: che-b1 che-b1-layout che-b1-masks che-b1-timing che-b1-spares
+
+# hand-off views of stepping B1, as stepping B's, each timing view in a session of its own
+STEP1_VIEWS := $(STEP1)/views
+STEP1_VIEW_SCRATCH := $(STEP1)/views_scratch
+STEP1_VIEW_SDC := $(STEP1_VIEW_SCRATCH)/che_views.sdc
+
+ifneq ($(BUILD),$(STEP1))
+
+che-b1-views: $(addprefix $(STEP1_VIEWS)/,che.gds che.lef che.v che_func_115M2.sdc che_shift_115M2.sdc che_pin_order.csv) \
+  $(foreach corner,$(VIEW_CORNERS),$(STEP1_VIEWS)/che_$(corner).lib $(STEP1_VIEWS)/che_$(corner).spef) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(STEP_VIEWS)/che.lef $(STEP1_VIEWS)/che.lef
+
+$(STEP1_VIEWS)/che.gds: $(STEP1)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(STEP1_VIEWS)/che.v: $(STEP1)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(STEP1_VIEWS)/che_pin_order.csv: $(STEP1)/final.def scripts/pin_order.py doc/pin_order.csv
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $< --check doc/pin_order.csv
+	python3 scripts/pin_order.py --def $< --rst $(@D)/che_pin_order.rst --csv $@
+
+$(STEP1_VIEWS)/che_%_115M2.sdc: constraints/che_%.sdc
+	mkdir -p $(@D)
+	{ echo "# generated by make che-b1-views from constraints/che_$*.sdc: core_clk at $(STEP_MHZ) MHz"; \
+	  echo "set ::env(CORE_MHZ) $(STEP_MHZ)"; \
+	  echo; cat $<; } > $@
+
+$(STEP1_VIEWS)/che.lef: $(STEP1)/final.odb flow/abstract.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(call view_session,flow/abstract.tcl,$(STEP1_VIEW_SCRATCH)/abstract.log,BUILD_DIR=$(STEP1) VIEW_DIR=$(STEP1_VIEWS))
+
+$(STEP1_VIEW_SDC): $(STEP1_VIEWS)/che_func_115M2.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n 'driving_cell' $@
+
+$(STEP1_VIEWS)/che_%.lib $(STEP1_VIEWS)/che_%.spef: $(STEP1)/final.odb $(STEP1_VIEW_SDC) flow/timing_model.tcl flow/settings.tcl
+	mkdir -p $(STEP1_VIEWS)
+	$(call view_session,flow/timing_model.tcl,$(STEP1_VIEW_SCRATCH)/timing_model_$*.log,BUILD_DIR=$(STEP1) VIEW_DIR=$(STEP1_VIEWS) VIEW_CORNER=$* VIEW_SDC=$(STEP1_VIEW_SDC) VIEW_SCRATCH=$(STEP1_VIEW_SCRATCH))
+
+endif
+
+# the stepping's sign-off, its frozen check against stepping B's routed database
+signoff-che-b1-run: $(STEP1_RTL) $(STEP1)/tb/che_tb.sv
+	signoff run $(STEP1_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(STEP1) -D start=$(STEP) $(SIGNOFF_FLAGS)
+
+# the final netlist against the stepping's own RTL
+che-b1-equivalence: $(STEP1_RTL)
+	+$(STEP1_MAKE) equivalence EQUIV_NETLIST=$(STEP1)/final.v
+
+STEP1_STEPS := che-b1-views signoff-che-b1-run "current-density SIGNOFF_OUT=build/signoff/che_b1 CURRENT_DEF=$(STEP1)/final.def" \
+  "clock-latency CLOCK_STEPPING=$(STEP1) CLOCK_STEPPING_SPEF=build/signoff/che_b1/parasitics" \
+  "same-floorplan FLOORPLAN_LAYOUT=$(STEP1)/final.def" che-b1-equivalence che-b1-locked-bench che-b1-axil \
+  "check-pin-order PIN_ORDER_DEF=$(STEP1)/final.def" "check-floorplan FLOORPLAN_DEF=$(STEP1)/final.def FLOORPLAN_USED_SPARES=eco/che_b1/edits.tsv" \
+  "scan-sim SIM_NETLIST=$(STEP1)/final.v SCAN_DIR=$(STEP1)/scan" che-b1-xprop che-b1-masks che-b1-timing che-b1-spares
+
+signoff-che-b1-steps:
+	$(call run_steps,$(STEP1_STEPS))
+
+signoff-che-b1-antennas:
+	$(call run_steps,"antenna-strict ANTENNA_BUILD=$(STEP1)" "antenna-probe ANTENNA_BUILD=$(STEP1)")
+
+# the change first, then its sign-off beside the antenna decks on its GDS
+signoff-che-b1:
+	$(MAKE) --no-print-directory che-b1
+	$(MAKE) --no-print-directory -j 2 signoff-che-b1-steps signoff-che-b1-antennas
+
+.PHONY: che-b1-views signoff-che-b1-run che-b1-equivalence signoff-che-b1-steps signoff-che-b1-antennas signoff-che-b1

@@ -22,7 +22,6 @@ module axil_port_tb;
   localparam int WORD_GRAM = 'h800 / 4;
   localparam int WORD_PINV = 'h1000 / 4;
   localparam int WORDS = 'h2000 / 4;
-  localparam logic [31:0] ID_VALUE = 32'h43484501;
   localparam logic [31:0] CONFIG_RESET = 32'h00010000;
   localparam logic [31:0] CONFIG_FIELDS = 32'h0F0FF371;
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -234,7 +233,8 @@ module axil_port_tb;
     end
   end
 
-  // register model by word address
+  // register model by word address; the ID is the level's, from +expected_id
+  logic [31:0] expected_id;
   logic [31:0] model [WORDS];
   logic [31:0] fields [WORDS];
   bit mapped [WORDS];
@@ -256,7 +256,7 @@ module axil_port_tb;
       fields[word] = '0;
       mapped[word] = word < 12 || (word >= WORD_CODE && word < WORD_CODE + 32) || (word >= WORD_GRAM && word < 1536);
     end
-    model[WORD_ID] = ID_VALUE;
+    model[WORD_ID] = expected_id;
     fields[WORD_CONFIG] = CONFIG_FIELDS;
     fields[WORD_THRESHOLD] = '1;
     fields[WORD_IRQ_ENABLE] = 32'h7;
@@ -640,6 +640,11 @@ module axil_port_tb;
     string kind_names [3];
     string check;
 
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      $error("no expected ID: the run needs +expected_id=HEX");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -701,6 +706,12 @@ module axil_port_tb;
                          ANSWER_EDGE), misses_before);
     end
     random_traffic("random traffic 4", CHUNK_TRANSFERS);
+
+    // the ID on every run, since random traffic may never read it
+    gap();
+    misses_before = misses;
+    single_read($sformatf("ID %08h", expected_id), WORD_ID);
+    conclude($sformatf("ID %08h", expected_id), misses_before);
     repeat (4) @(posedge axil_clk);
 
     if (early_answers == 0) begin

@@ -9,7 +9,6 @@ module xprop_tb;
   localparam int CHECK_CYCLES = 600;
   localparam int READ_TIMEOUT_CYCLES = 200;
   localparam logic [12:0] ADDR_ID = 13'h000;
-  localparam logic [31:0] ID_VALUE = 32'h43484501;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam int OUTPUTS = 10;
 
@@ -138,7 +137,9 @@ module xprop_tb;
     end
   end
 
-  // one read of the ID register
+  // one read of the ID register, against the level's ID from +expected_id
+  logic [31:0] expected_id;
+
   task automatic read_id(output bit ok, output string result);
     int cycles = 0;
     @(posedge axil_clk);
@@ -159,7 +160,7 @@ module xprop_tb;
       ok = 1'b0;
       result = $sformatf("no answer in %0d axil_clk cycles", READ_TIMEOUT_CYCLES);
     end else begin
-      ok = s_axil_rdata === ID_VALUE && s_axil_rresp === RESP_OKAY;
+      ok = s_axil_rdata === expected_id && s_axil_rresp === RESP_OKAY;
       result = $sformatf("data %h, response %b", s_axil_rdata, s_axil_rresp);
     end
   endtask
@@ -173,6 +174,11 @@ module xprop_tb;
     bit read_ok;
     string read_result;
 
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      $error("no expected ID: the run needs +expected_id=HEX");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -231,11 +237,11 @@ module xprop_tb;
       $display("ID read: %s, passed", read_result);
     end else begin
       failed++;
-      $display("ID read: %s, expected %h, failed", read_result, ID_VALUE);
+      $display("ID read: %s, expected %h, failed", read_result, expected_id);
     end
 
     if (failed > 0) begin
-      $error("unknown values after reset");
+      $error("%0d checks failed", failed);
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -277,6 +277,7 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, default=Path("build/che/placed.def"))
     parser.add_argument("--netlist", type=Path, default=None, help="synthesized netlist (default: the settings' one)")
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+    parser.add_argument("--used-spares", type=Path, help="an edit list whose spare cells are in use")
     parser.add_argument("--before-stitching", action="store_true",
                         help="a floorplan DEF, whose scan chains are not stitched yet")
     args = parser.parse_args()
@@ -471,11 +472,11 @@ def main():
     report.item(set(gates) <= {CLOCK_GATE}, "clock gates",
                 ", ".join(f"{count} {master}" for master, count in sorted(gates.items())) or "none")
 
-    check_scan(design, lef, settings, twins, args.before_stitching, report)
+    check_scan(design, lef, settings, twins, args.before_stitching, report, args.used_spares)
     return finish(report)
 
 
-def check_scan(design, lef, settings, twins, before_stitching, report):
+def check_scan(design, lef, settings, twins, before_stitching, report, used_spares=None):
     components = design["components"]
     pins_of = defaultdict(dict)
     loads = defaultdict(list)
@@ -528,8 +529,19 @@ def check_scan(design, lef, settings, twins, before_stitching, report):
 
     # spare cells stand apart: every input tied low, no chain, no clock
     spares = [inst for inst, comp in components.items() if inst.startswith(SPARE_PREFIX) and comp["master"] != TIE_LOW]
+    used = set()
+    if used_spares:
+        for line in used_spares.read_text().splitlines():
+            fields = line.split("#", 1)[0].split("\t")
+            if fields[0].startswith(SPARE_PREFIX):
+                used.add(fields[0])
+        unknown = sorted(used - set(spares))
+        if unknown:
+            sys.exit(f"check_floorplan: {used_spares} names spare cells that the layout lacks: {', '.join(unknown[:5])}")
     loose_inputs = []
     for inst in spares:
+        if inst in used:
+            continue
         for pin, info in lef.get(components[inst]["master"], {}).get("pins", {}).items():
             if info["direction"] != "INPUT" or info["use"] not in ("SIGNAL", "CLOCK"):
                 continue
@@ -538,6 +550,7 @@ def check_scan(design, lef, settings, twins, before_stitching, report):
                 loose_inputs.append(f"{inst}/{pin}")
     spare_flops = [inst for inst in spares if "SCD" in lef.get(components[inst]["master"], {}).get("pins", {})]
     report.item(not loose_inputs, "spare cells", f"{len(spares)} spare cells, {len(spare_flops)} of them flops, every input tied low"
+                + (f" but on the {len(used)} that {used_spares} uses" if used else "")
                 if not loose_inputs else f"inputs not tied low: {', '.join(loose_inputs[:5])} ({len(loose_inputs)})")
 
     flops = [inst for inst, comp in components.items()

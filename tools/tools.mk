@@ -45,6 +45,12 @@ define simulate
   test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(1) )
 endef
 
+# $(call run_bench,LOG,TOP,SOURCES,PLUSARGS): one run of a bench that prints its own verdict, from X
+# with the kit's models untimed; the exit code is the simulator's
+define run_bench
+$(SIMULATOR) sim -nospecify -D FUNCTIONAL --top $(2) --seed $(SEED) --threads $(THREADS) $(3) $(4) > $(1) 2>&1
+endef
+
 # $(call prove_netlists,FROZEN_NETLIST,NETLIST,WORK_DIR): the netlist against the frozen one, with
 # scan held off and registers paired by name
 define prove_netlists

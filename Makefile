@@ -1204,19 +1204,12 @@ LOCKED_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/c
 LOCKED_READ = $(shell echo $(STEP1_ID) | tr A-F a-f)
 LOCKED_ID_LINE = ^ERROR \[[a-z_]+\] [0-9.]+ ns: ID (.* \(0000\): read $(LOCKED_READ), expected 43484501 under mask ffffffff|read in the first cycle after the axil reset: $(LOCKED_READ) response 0)$$
 
-$(LOCKED_DIR)/obj/che_tb: $(CELL_MODELS) $(LOCKED_RTL) tb/che_tb.sv
-	mkdir -p $(LOCKED_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(@D) --top-module che_tb -o che_tb \
-	  $(CELL_MODELS) $(LOCKED_RTL) tb/che_tb.sv > $(LOCKED_DIR)/build.log 2>&1 \
-	  || { grep -E '^%Error' $(LOCKED_DIR)/build.log | head -20; exit 1; }
-
-che-b1-locked-bench: $(LOCKED_DIR)/obj/che_tb
+che-b1-locked-bench: $(CELL_MODELS) $(LOCKED_RTL) tb/che_tb.sv
 	@$(if $(LOCKED_RUNS),,$(error no bench runs in designs/che_b1.json))status=0; id_errors=0; \
-	: > $(LOCKED_DIR)/id_errors.txt; \
+	mkdir -p $(LOCKED_DIR); : > $(LOCKED_DIR)/id_errors.txt; \
 	for run in $(LOCKED_RUNS); do \
 	  log=$(LOCKED_DIR)/run.$$(echo $$run | tr -d +).log; \
-	  timeout $(LOCKED_SECONDS) $< $$(echo $$run | tr , ' ') +period_ns=$(LOCKED_PERIOD) > $$log 2>&1; code=$$?; \
+	  timeout $(LOCKED_SECONDS) $(call run_bench,$$log,che_tb,$(CELL_MODELS) $(LOCKED_RTL) tb/che_tb.sv,$$(echo $$run | tr , ' ') +period_ns=$(LOCKED_PERIOD)); code=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  errors=$$(grep -c '^ERROR' $$log); \
 	  ids=$$(grep -Ec '$(LOCKED_ID_LINE)' $$log); \

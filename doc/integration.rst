@@ -137,7 +137,10 @@ routed layout with new connections on Metal1 to Metal3 alone, made on
 stepping B's spare cells, so its ports, pins, pin order, outline, macro
 places, supply grid, clock tree and timing budgets are stepping B's. Only
 the ID register differs, and its low byte names the stepping. The base, its
-revisions and stepping B read the same ID.
+revisions and stepping B read the same ID. Its LEF holds stepping B's 238
+pins, outline and obstructions, with the supply pins written first. Its
+Liberty views are characterized from its own layout, so they are not
+byte-equal to stepping B's.
 
 .. list-table:: ID register (offset 0x000) by stepping
    :header-rows: 1

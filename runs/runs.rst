@@ -266,3 +266,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the record
      - 0
      - the same as the record
+   * - `Stepping B1, metal-only change <che_b1_eco.rst>`_, working tree of 4775721
+     - sign-off, 115.2 MHz: 30 passed, record open
+     - +0.598
+     - 0
+     - +0.117
+     - 0 in the change's own global route (26 nets on Metal2 and Metal3)
+     - 0
+     - 1,105,567 (stepping B's cells, 11 spares in use)

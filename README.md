@@ -6,13 +6,14 @@ estimates both channel impulse responses by correlation and deconvolution (or
 by a stored least-squares pseudo-inverse in GSM), fits an order-4 whitening
 filter to each residual, and streams taps, whitening coefficients and
 prediction error power to the joint detector. It is one flat block on IHP
-SG13G2 with eight PDK SRAMs, in five revisions with the same outline, pins and
+SG13G2 with eight PDK SRAMs, in six revisions with the same outline, pins and
 power grid: the base at core_clk 111.36 MHz, a second revision at 115.2 MHz,
 which is the base's routed database, a 128 MHz speed grade made by two timing
 ECO rounds on that database, a low-power layout of the 115.2 MHz revision
-made by a power-recovery round on it, and stepping B of the 115.2 MHz revision,
+made by a power-recovery round on it, stepping B of the 115.2 MHz revision,
 with finer clock gating in its RTL and a layout of its own on the base's
-floorplan.
+floorplan, and stepping B1, which is stepping B with its ID changed by a
+metal-only change on its spare cells.
 
 ![Routed block](runs/base.png)
 
@@ -27,6 +28,16 @@ it passed. Stepping B's own clock comparison finds its port skews 0.3 to
 `signoff/pending`). The RTL is
 frozen at 21f6e71, and stepping B's RTL is that RTL with the patch
 `eco/che_b/rtl.patch`.
+
+Stepping B1 `che_b1` reads the ID 0x434845B1 where the others read
+0x43484501. It is stepping B's routed database with eleven spare cells wired
+to decode a read of offset 0x000 into three read-data bits, on Metal1 to
+Metal3 alone: every cell stays where it stands, and the masks from Via3 up are
+stepping B's ([metal-only change](runs/che_b1_eco.rst)). Its sign-off run on
+the working tree of 4775721 passed every check but `record`, which only a
+record run can satisfy; release 1.6, with its record and release runs, is
+not made yet. Its clock comparison with the base misses where stepping B's
+does (`che_b1_clock_skew` in `signoff/pending`).
 
 The base is signed off at 111.36 MHz on the outline fixed at 56% for that freeze
 ([closed base](runs/base_closure.rst)). It still meets 115.2 MHz without an edit
@@ -62,33 +73,35 @@ revision's](runs/power/che_b.rst)).
 
 Figures from the record run of `make signoff` at f96f690, which the release
 run at 5bde3d5 matched, unless the row names another run. The first four
-columns are unchanged since release 1.4.
+columns are unchanged since release 1.4. Stepping B1's column comes from its
+sign-off run on the working tree of 4775721 ([metal-only
+change](runs/che_b1_eco.rst)).
 
-| Target | Specification | Base, 111.36 MHz | 115.2 MHz revision | 128 MHz speed grade | Low-power layout, 115.2 MHz | Stepping B, 115.2 MHz | Run |
-|---|---|---|---|---|---| --- |---|
-| Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,087 | 24,084 | 24,084 (188 us) | 24,084 | 24,084 | bench run workload (`bench_slot_cycles`) |
-| Fit of one antenna, from its last lag | at most 120 cycles | 116 | 116 | 116 | 116 | 116 | assertion in every bench run ([RTL freeze](runs/rtl_freeze.rst)) |
-| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0; >= 0.25 ns for the low-power layout | +1.132 ns at 8.9799 ns | +0.841 ns at 8.68055 ns | +0.075 ns at 7.8125 ns | +0.266 ns at 8.68055 ns | +0.598 ns at 8.68055 ns | [release 1.5](runs/release_1.5.rst) |
-| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.073 ns | +0.073 ns | +0.073 ns | +0.083 ns | +0.117 ns | same |
-| Crossing, reset and scan_in bounds | at most 8.0 ns (base), 7.5 ns (128 MHz) | 8.0 ns | 8.0 ns | 7.5 ns | 8.0 ns | 8.0 ns | same (`sdc`) |
-| Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | the same | the same | the same | same |
-| Port budgets | 45% (samples, results), 40% (AXI4-Lite, test) | met in every mode and corner | met | met | met | met | same (`sdc`, `slack`) |
-| Start utilization, 1.6:1 | 56% | 56.05% | the same | the same | the same | the base's floorplan, 56.05% | `scripts/check_floorplan.py` |
-| Die | fixed at RTL freeze | 2,030.40 x 1,277.64 um, 2,594,120 um2 | the same | the same | the same | the same | goals check |
-| Cells | about 32,000 (estimate) | 54,942 after synthesis, 65,495 placed | the same | 65,495 placed, 12 of them resized | 65,495 placed, 1,923 of them sized down | 55,208 after synthesis, 71,728 placed, 600 of them spare cells | same |
-| ECO round limits | 2% resized, 400 added, 1,000 moved; for power rounds the project's 10%, 100, 0 removed, 1,000 | | no round made | round 1: 3, 0, 1; round 2: 9, 0, 4 (frozen check of round 2) | round 1: 1,923, 0, 0 removed, 0 (frozen check of round 1) | a new layout, no round | [128 MHz round 1](runs/eco/che_128_round_1.rst), [round 2](runs/eco/che_128_round_2.rst), [low-power round 1](runs/eco/che_lp_round_1.rst) |
-| Clock skew, latency, slew at typical | 150 ps slew | 0.243 ns, 2.161 ns, 65 ps; port skew 0.055 ns | the same | the same tree | the same tree | 0.236 ns, 2.248 ns, 64 ps; port skew 0.067 ns; port skews above the base's, open | same |
-| Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | the same, flushed in simulation | the same, flushed in simulation | 8 chains of 954 to 955 flops, spare flops outside, flushed in simulation | same |
-| Static IR drop per net | 3% | 0.040% (0.48 mV), fed at the top's TopMetal2 crossings | 0.041% (0.50 mV) | 0.046% (0.55 mV) | 0.042% (0.50 mV) | 0.032% (0.38 mV) | same |
-| Current density of the grid | technology LEF limits | worst ratio 0.24 (VSS Metal1 rail) | worst ratio 0.24, at its own power | worst ratio 0.27 | worst ratio 0.24 | worst ratio 0.26 | `make current-density`, same run |
-| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for stepping B | 35.6 mW, 7.50 mW of it in the SRAMs | 36.9 mW (SRAMs 7.75 mW) | 40.9 mW (SRAMs 8.60 mW) | 36.74 mW (SRAMs 7.75 mW), open | 29.71 mW (SRAMs 7.75 mW), goal at most 34.0 mW | same |
-| The low-power layout at 111.36 MHz | | | | | setup +0.557 ns at 8.9799 ns, power 35.53 mW |  | `make lp-base-clock`, same run |
-| Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | the same | the same | the same | same |
-| DRC, LVS, router violations | clean | clean (590 rules; the kit's 862 with extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean (862 rules in the record run), clean, 0 | same |
-| Antennas at the block's edge | | diode within 10 um of each of 147 input pins; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | same |
-| Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved, the last against the frozen netlist | the round against the base's routed netlist proved, and against the frozen netlist | final netlist against the stepping's RTL proved | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | the same | the same | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | same |
-| Normalization index of R(0) | | every index from 0 to 38 reached on both antennas | the same | the same | the same | the same | [mutants](runs/mutants.rst) |
+| Target | Specification | Base, 111.36 MHz | 115.2 MHz revision | 128 MHz speed grade | Low-power layout, 115.2 MHz | Stepping B, 115.2 MHz | Stepping B1, 115.2 MHz | Run |
+|---|---|---|---|---|---|---|---|---|
+| Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,087 | 24,084 | 24,084 (188 us) | 24,084 | 24,084 | 24,084 | bench run workload (`bench_slot_cycles`) |
+| Fit of one antenna, from its last lag | at most 120 cycles | 116 | 116 | 116 | 116 | 116 | 116 | assertion in every bench run ([RTL freeze](runs/rtl_freeze.rst)) |
+| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0; >= 0.25 ns for the low-power layout | +1.132 ns at 8.9799 ns | +0.841 ns at 8.68055 ns | +0.075 ns at 7.8125 ns | +0.266 ns at 8.68055 ns | +0.598 ns at 8.68055 ns | +0.598 ns at 8.68055 ns | [release 1.5](runs/release_1.5.rst) |
+| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.073 ns | +0.073 ns | +0.073 ns | +0.083 ns | +0.117 ns | +0.117 ns | same |
+| Crossing, reset and scan_in bounds | at most 8.0 ns (base), 7.5 ns (128 MHz) | 8.0 ns | 8.0 ns | 7.5 ns | 8.0 ns | 8.0 ns | 8.0 ns | same (`sdc`) |
+| Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | the same | the same | the same | the same | same |
+| Port budgets | 45% (samples, results), 40% (AXI4-Lite, test) | met in every mode and corner | met | met | met | met | met | same (`sdc`, `slack`) |
+| Start utilization, 1.6:1 | 56% | 56.05% | the same | the same | the same | the base's floorplan, 56.05% | stepping B's placement | `scripts/check_floorplan.py` |
+| Die | fixed at RTL freeze | 2,030.40 x 1,277.64 um, 2,594,120 um2 | the same | the same | the same | the same | the same | goals check |
+| Cells | about 32,000 (estimate) | 54,942 after synthesis, 65,495 placed | the same | 65,495 placed, 12 of them resized | 65,495 placed, 1,923 of them sized down | 55,208 after synthesis, 71,728 placed, 600 of them spare cells | 55,026 after synthesis of its RTL; stepping B's 71,728 placed, 11 spare cells in use | same |
+| ECO round limits | 2% resized, 400 added, 1,000 moved; for power rounds the project's 10%, 100, 0 removed, 1,000 | | no round made | round 1: 3, 0, 1; round 2: 9, 0, 4 (frozen check of round 2) | round 1: 1,923, 0, 0 removed, 0 (frozen check of round 1) | a new layout, no round | metal-only: 0 added, removed, resized or moved; 26 nets rerouted, nothing above Metal3 | [128 MHz round 1](runs/eco/che_128_round_1.rst), [round 2](runs/eco/che_128_round_2.rst), [low-power round 1](runs/eco/che_lp_round_1.rst) |
+| Clock skew, latency, slew at typical | 150 ps slew | 0.243 ns, 2.161 ns, 65 ps; port skew 0.055 ns | the same | the same tree | the same tree | 0.236 ns, 2.248 ns, 64 ps; port skew 0.067 ns; port skews above the base's, open | stepping B's tree, figures within 2 ps of stepping B's, open as for stepping B | same |
+| Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | the same, flushed in simulation | the same, flushed in simulation | 8 chains of 954 to 955 flops, spare flops outside, flushed in simulation | stepping B's chains, flushed in simulation | same |
+| Static IR drop per net | 3% | 0.040% (0.48 mV), fed at the top's TopMetal2 crossings | 0.041% (0.50 mV) | 0.046% (0.55 mV) | 0.042% (0.50 mV) | 0.032% (0.38 mV) | 0.032% (0.38 mV) | same |
+| Current density of the grid | technology LEF limits | worst ratio 0.24 (VSS Metal1 rail) | worst ratio 0.24, at its own power | worst ratio 0.27 | worst ratio 0.24 | worst ratio 0.26 | worst ratio 0.26 | `make current-density`, same run |
+| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for stepping B | 35.6 mW, 7.50 mW of it in the SRAMs | 36.9 mW (SRAMs 7.75 mW) | 40.9 mW (SRAMs 8.60 mW) | 36.74 mW (SRAMs 7.75 mW), open | 29.71 mW (SRAMs 7.75 mW), goal at most 34.0 mW | 29.71 mW (0.3 uW over stepping B's), goal at most 34.0 mW | same |
+| The low-power layout at 111.36 MHz | | | | | setup +0.557 ns at 8.9799 ns, power 35.53 mW |  |  | `make lp-base-clock`, same run |
+| Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | the same | the same | the same | the same; new wiring on Metal2 and Metal3 | same |
+| DRC, LVS, router violations | clean | clean (590 rules; the kit's 862 with extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean (862 rules in the record run), clean, 0 | clean (862 rules), clean, 0 | same |
+| Antennas at the block's edge | | diode within 10 um of each of 147 input pins; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | sign-off antenna check 0 | same |
+| Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved, the last against the frozen netlist | the round against the base's routed netlist proved, and against the frozen netlist | final netlist against the stepping's RTL proved | final netlist against its resynthesized RTL and that RTL proved | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | the same | the same | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | same |
+| Normalization index of R(0) | | every index from 0 to 38 reached on both antennas | the same | the same | the same | the same | the same | [mutants](runs/mutants.rst) |
 
 The speed grade's layout also meets 111.36 MHz (+1.211 ns) and 115.2 MHz
 (+0.920 ns) on the flow's own nominal parasitics, with hold +0.098 ns at the fast
@@ -105,11 +118,13 @@ cases that reach every normalization index of both antennas, the constraints
 for both modes, floorplan at 56% start utilization, power grid with the top's
 feed stated, scan, placement, tie cells beside their loads, clock trees,
 routing, edge antenna diodes at the pins, GDS and the hand-off views of all
-five revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of
-both modes, pin order), sign-off of all but the low-power layout, the timing
+six revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of
+both modes, pin order), sign-off of all but the low-power layout (stepping
+B1 in a run on the working tree, its release runs still to come), the timing
 ECO rounds of the 128 MHz speed grade and the power-recovery round of the
 low-power layout with their records, stepping B's gating analysis, RTL patch,
-spare cells and layout, the power breakdown, the worst paths by class, the slack at
+spare cells and layout, stepping B1's metal-only change on those spare
+cells, the power breakdown, the worst paths by class, the slack at
 faster clocks ([faster clocks](runs/paths/faster_clocks.rst)), and the
 project's own scan shift, four-state, floorplan, pin order, current-density
 (on every revision), stricter antenna, long-wire antenna probe, ECO comparison,
@@ -134,6 +149,11 @@ Open:
   the base had 235, and the tree builder balances all sinks of a clock, not
   the port registers. Two attempts left the spread as it was
   ([release 1.5](runs/release_1.5.rst)).
+- `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
+  clock tree, so its clock comparison gives stepping B's figures within 2 ps
+  and the same misses.
+- Release 1.6: the record and release runs of `make signoff` with stepping
+  B1 have not been made, so runs/signoff.csv has no row for it yet.
 - The timing rounds size cells only. The stage's buffering path is untried on
   this design, since the layout tool's own repair added 687 buffers for a 1 ps
   miss.
@@ -162,7 +182,11 @@ the placed netlist with the RTL, the early sign-off run on the placed DEF,
 `scripts/check_floorplan.py` and the pin order check, and for stepping B the
 register port bench, its bench, coverage and mutants on its own RTL, its
 synthesis through global placement with the early sign-off run and the
-floorplan check. `.ci/run` installs what it needs and calls it.
+floorplan check, and for stepping B1 its bench, coverage and mutants on its
+own RTL, the early sign-off run on stepping B's placement, which is its own,
+the register port bench with its ID and the locked bench on its RTL, which
+must fail at the ID checks alone. `.ci/run` installs what it needs and calls
+it.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make gds`, and `make views` for the hand-off views. `make eco` runs the ECO
@@ -186,12 +210,17 @@ base at 115.2, 122.88 and 128 MHz. `make che-b` applies stepping B's RTL patch
 to a copy in `build/che_b/rtl` and runs its synthesis and layout to GDS,
 `make che-b-views` writes its views, `make clock-latency` and
 `make same-floorplan` hold its clock tree and floorplan to the base's, and
-`make che-b-power` writes its power beside the revision's. `make signoff`
-rebuilds all five revisions from
+`make che-b-power` writes its power beside the revision's. `make che-b1`
+makes stepping B1's RTL, bench and synthesis and runs its metal-only change
+on stepping B's routed database (`eco/che_b1/edits.tsv`), `make che-b1-masks`
+compares its GDS with stepping B's mask by mask, `make che-b1-timing` times
+the changed paths beside stepping B's, and `make che-b1-views` writes its
+views. `make signoff`
+rebuilds all six revisions from
 the RTL and runs the sign-off command whole on each (the base and the 115.2 MHz
 revision side by side with the rounds of the speed grade, the low-power
 layout and the stepping's layout, then the sign-off of the speed grade and the
-low-power layout side by side, and last the stepping's), and
+low-power layout side by side, then stepping B's, and last stepping B1's), and
 the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed on.
 `make paths` reports the worst paths by class, `make antenna-strict` runs
 the stricter antenna deck on the final GDS and `make antenna-probe` runs it with
@@ -218,9 +247,9 @@ that `tools/README.rst` names, with their versions and the step each one runs.
 | `tests/` | generated test inputs and expected records, scan and four-state simulations |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and report scripts |
-| `eco/` | edit lists of the ECO rounds, `eco/che_128/` for the 128 MHz grade, `eco/che_lp/` for the low-power layout with its trials, `eco/che_b/` for stepping B's RTL patch and gating plan |
+| `eco/` | edit lists of the ECO rounds, `eco/che_128/` for the 128 MHz grade, `eco/che_lp/` for the low-power layout with its trials, `eco/che_b/` for stepping B's RTL patch and gating plan, `eco/che_b1/` for stepping B1's RTL and bench patches and its metal-only edit list |
 | `scripts/` | own checks, cell count by unit, supply feed, pin order, layout picture |
-| `signoff/` | sign-off configurations of the five revisions, the locked limits, the supply feed, the open items (`pending`) |
-| `designs/` | design descriptions of the 115.2 MHz revision, the 128 MHz grade and stepping B |
+| `signoff/` | sign-off configurations of the six revisions, the locked limits, the supply feed, the open items (`pending`) |
+| `designs/` | design descriptions of the 115.2 MHz revision, the 128 MHz grade and steppings B and B1 |
 | `runs/` | run table and run records, the power breakdown, stepping B's gating analysis and power (`runs/power/`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |

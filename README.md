@@ -98,7 +98,7 @@ change](runs/che_b1_eco.rst)).
 | The low-power layout at 111.36 MHz | | | | | setup +0.557 ns at 8.9799 ns, power 35.53 mW |  |  | `make lp-base-clock`, same run |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | the same | the same | the same | the same; new wiring on Metal2 and Metal3 | same |
 | DRC, LVS, router violations | clean | clean (590 rules; the kit's 862 with extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean (862 rules in the record run), clean, 0 | clean (862 rules), clean, 0 | same |
-| Antennas at the block's edge | | diode within 10 um of each of 147 input pins; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | sign-off antenna check 0 | same |
+| Antennas at the block's edge | | diode within 10 um of each of 147 input pins; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | same |
 | Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved, the last against the frozen netlist | the round against the base's routed netlist proved, and against the frozen netlist | final netlist against the stepping's RTL proved | final netlist against its resynthesized RTL and that RTL proved | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | the same | the same | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | same |
 | Normalization index of R(0) | | every index from 0 to 38 reached on both antennas | the same | the same | the same | the same | the same | [mutants](runs/mutants.rst) |

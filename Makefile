@@ -1262,7 +1262,10 @@ STEP1_THREADS := 4
 STEP1_SESSION = env BUILD_DIR=$(STEP1) FLOW_SETTINGS=flow/che_b.tcl ECO_START=$(STEP)/final.odb ECO_EDITS=eco/che_b1/edits.tsv \
   ECO_OUT=$(STEP1_ECO) $(LAYOUT) -exit -no_init -no_splash -threads $(STEP1_THREADS)
 
-# the start is stepping B's routed database as make rebuilds it, by content
+# the start is stepping B's routed database as make rebuilds it, by content; the sub-make that
+# synthesizes the stepping's RTL with BUILD set to it leaves these rules out
+ifneq ($(BUILD),$(STEP1))
+
 $(STEP1)/digests/eco: $(STEP)/final.def FORCE
 	@mkdir -p $(@D)
 	@tmp=$$(mktemp $@.XXXXXX); sha256sum $(STEP)/final.def $(STEP1_ECO_INPUTS) > $$tmp; \
@@ -1286,6 +1289,8 @@ $(STEP1)/final.odb $(STEP1)/final.def $(STEP1)/final.v &: $(STEP1)/digests/eco
 
 $(STEP1)/final.gds: $(STEP1)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --gds $@ --top che
+
+endif
 
 # stepping B first, then its change
 che-b1: $(STEP1_RTL)

@@ -274,3 +274,12 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0 in the change's own global route (26 nets on Metal2 and Metal3)
      - 0
      - 1,105,567 (stepping B's cells, 11 spares in use)
+   * - `Release 1.6 <release_1.6.rst>`_ record, make signoff at 4775721 with --record, 173 min
+     - che, che_eco, che_128, che_b and che_b1 SIGNOFF PASS, che_lp SIGNOFF OPEN (power goal); own checks passed but the steppings' clock comparisons
+     - as release 1.5; +0.598 at 8.68055 for che_b1
+     - 0
+     - as release 1.5; +0.117 for che_b1
+     - as the record of release 1.5
+     - 0
+     - as release 1.5; 1,105,567 (stepping B1)
+

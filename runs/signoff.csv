@@ -41,6 +41,20 @@ che_b,setup_slack_ns,0.5984
 che_b,synth_cells,55208
 che_b,timed_endpoints,35989
 che_b,wire_length_um,3.92029e+06
+che_b1,bench_slot_cycles,24084
+che_b1,cell_area_um2,1.10557e+06
+che_b1,core_area_um2,2.5513e+06
+che_b1,die_area_um2,2.59412e+06
+che_b1,excepted_endpoints,5016
+che_b1,exceptions,14
+che_b1,hold_slack_ns,0.117221
+che_b1,max_delays_ns,8
+che_b1,period_ns,8.68055
+che_b1,power_mw,29.7104
+che_b1,setup_slack_ns,0.5984
+che_b1,synth_cells,55026
+che_b1,timed_endpoints,35989
+che_b1,wire_length_um,3.92181e+06
 che_eco,bench_slot_cycles,24084
 che_eco,cell_area_um2,1.03763e+06
 che_eco,core_area_um2,2.5513e+06

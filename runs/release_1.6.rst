@@ -1,0 +1,102 @@
+===========
+Release 1.6
+===========
+
+Release 1.6 adds stepping B1 (``che_b1``), stepping B with the ID 0x434845B1, made by a
+metal-only change on stepping B's spare cells (runs/che_b1_eco.rst). Its record run is
+made; its release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+the commit that holds this record's runs/signoff.csv, is not made yet, so release 1.6
+is not complete.
+
+Record run
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 4775721 rebuilt all six
+revisions from the RTL and took 173 minutes (release 1.5's took 129)::
+
+  SIGNOFF PASS che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS che_eco: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS che_128: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF OPEN che_lp (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS che_b: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS che_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+  signoff-base: 8 passed, 0 failed
+  signoff-eco: 6 passed, 0 failed
+  signoff-antennas: 2 passed, 0 failed
+  signoff-speed-steps: 9 passed, 0 failed
+  signoff-speed-antennas: 2 passed, 0 failed
+  signoff-lp-steps: 9 passed, 0 failed
+  signoff-lp-antennas: 2 passed, 0 failed
+  signoff-che-b-steps: 11 passed, 1 failed
+  signoff-che-b-antennas: 2 passed, 0 failed
+  signoff-che-b1-steps: 14 passed, 1 failed
+  signoff-che-b1-antennas: 2 passed, 0 failed
+
+make exits with 2. The two failed steps are the clock comparisons of steppings B and B1
+(``che_b_clock_skew`` and ``che_b1_clock_skew`` in signoff/pending). The low-power layout
+stays open on its listed power goal. The log also holds ``SIGNOFF FAIL che_128 ...
+failed: slack``, the timing run of round 1's start at 128 MHz, as in earlier releases.
+
+runs/signoff.csv gained stepping B1's 14 rows and nothing else, so every figure of the
+other five revisions is unchanged. The run rebuilt the same layouts as release 1.5 (DEF
+SHA-256: base a1db6b26..., speed grade round 2 d639a536..., low-power round 1
+5c6a57f1..., stepping B 537138a6...) and stepping B1's as in its run record
+(e7fcc237...). Stepping B1's phase (its sign-off run, own steps and antenna decks) took
+about 75 minutes after stepping B's. The frozen RTL, stepping B's RTL and their builds are
+byte-equal to release 1.5's, since stepping B1's patches apply only to copies in
+build/che_b1.
+
+Targets, stepping B1
+====================
+
+The other revisions' figures are release 1.5's (runs/release_1.5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Stepping B
+     - Stepping B1
+   * - Slot time (at most 34,000 cycles)
+     - 24,084
+     - 24,084
+   * - Setup, slow corner, 8.6806 ns
+     - +0.598 ns
+     - +0.598 ns
+   * - Hold, both corners
+     - +0.117 ns
+     - +0.117 ns
+   * - Power at the workload (at most 34.0 mW)
+     - 29.710 mW
+     - 29.710 mW
+   * - Cells
+     - 71,728 placed, 600 spares
+     - the same cells, 11 spares in use
+   * - Frozen against stepping B's routed database
+     - (against the base's: ports, pins, pin order, outline)
+     - base_layers, clock_tree, ports, pins, pin order, outline and the layers from Via3 up: 0 changes; 26 nets rerouted
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean, stricter deck and long-wire probe 0
+   * - Equivalence
+     - final netlist against its RTL
+     - final netlist against its resynthesized RTL and that RTL
+   * - Clock comparison with the base
+     - port skews above the base's, open
+     - stepping B's figures within 2 ps, open
+
+Changed masks
+=============
+
+Against stepping B's GDS, five masks differ: Metal1 (only in Via1 pads), Via1, Metal2,
+Via2 and Metal3 (``make che-b1-masks``; the table is in runs/che_b1_eco.rst). The other
+30 layers of the GDS are stepping B's.
+
+Open
+====
+
+- The release run of release 1.6.
+- ``che_b_clock_skew`` and ``che_b1_clock_skew``, and ``che_lp:goals:power_mw``, as
+  listed in signoff/pending.
+- The items that release 1.5 lists as open.

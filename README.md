@@ -33,10 +33,11 @@ Stepping B1 `che_b1` reads the ID 0x434845B1 where the others read
 0x43484501. It is stepping B's routed database with eleven spare cells wired
 to decode a read of offset 0x000 into three read-data bits, on Metal1 to
 Metal3 alone: every cell stays where it stands, and the masks from Via3 up are
-stepping B's ([metal-only change](runs/che_b1_eco.rst)). Its sign-off run on
-the working tree of 4775721 passed every check but `record`, which only a
-record run can satisfy; release 1.6, with its record and release runs, is
-not made yet. Its clock comparison with the base misses where stepping B's
+stepping B's ([metal-only change](runs/che_b1_eco.rst)). The record run of
+release 1.6 (`make signoff --record` from a clean checkout of 4775721) gave
+SIGNOFF PASS for stepping B1 beside the other five revisions' verdicts of
+release 1.5 ([release 1.6](runs/release_1.6.rst)); the release run is not
+made yet. Its clock comparison with the base misses where stepping B's
 does (`che_b1_clock_skew` in `signoff/pending`).
 
 The base is signed off at 111.36 MHz on the outline fixed at 56% for that freeze
@@ -152,8 +153,8 @@ Open:
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures within 2 ps
   and the same misses.
-- Release 1.6: the record and release runs of `make signoff` with stepping
-  B1 have not been made, so runs/signoff.csv has no row for it yet.
+- Release 1.6: the record run is made and runs/signoff.csv holds stepping
+  B1's rows; the release run with `--release` is not made yet.
 - The timing rounds size cells only. The stage's buffering path is untried on
   this design, since the layout tool's own repair added 687 buffers for a 1 ps
   miss.

@@ -1299,20 +1299,26 @@ che-b1: $(STEP1_RTL)
 
 che-b1-layout: $(STEP1)/final.gds
 
-# the masks that differ from stepping B's, layer by layer; the comparison is first seen to find a
-# standard cell moved by one site in a copy of stepping B's GDS
+# the masks that differ from stepping B's, layer by layer; the comparison is first seen to fail on
+# a standard cell moved by one site in a copy of stepping B's GDS
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# a metal-only change below Via3 may change these masks alone
+STEP1_MASKS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing
 
 che-b1-masks: $(STEP1)/final.gds
 	mkdir -p $(STEP1)/masks
 	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP)/final.gds --top che \
 	  --move-one-cell $(STEP1)/masks/moved_cell.gds
-	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/masks/moved_cell.gds --top che \
-	  --lyp $(KIT_LAYERS) > $(STEP1)/masks/moved_cell.log
-	tail -1 $(STEP1)/masks/moved_cell.log
+	! $(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/masks/moved_cell.gds --top che \
+	  --lyp $(KIT_LAYERS) --allowed $(STEP1_MASKS) > $(STEP1)/masks/moved_cell.log
+	tail -2 $(STEP1)/masks/moved_cell.log
 	grep -Eq '^compare_masks: [1-9][0-9]* of [0-9]+ masks differ' $(STEP1)/masks/moved_cell.log
+	grep -q '^compare_masks: FAIL' $(STEP1)/masks/moved_cell.log
 	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/final.gds --top che \
-	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 735 5 925 185 | tail -2
+	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 735 5 925 185 \
+	  --allowed $(STEP1_MASKS) > $(STEP1)/masks/compare.log || { tail -3 $(STEP1)/masks/compare.log; exit 1; }
+	tail -3 $(STEP1)/masks/compare.log
 
 # slack of the changed paths at every corner, beside stepping B's, on each layout's sign-off
 # parasitics: one session a corner and layout
@@ -1390,9 +1396,10 @@ endif
 signoff-che-b1-run: $(STEP1_RTL) $(STEP1)/tb/che_tb.sv
 	signoff run $(STEP1_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(STEP1) -D start=$(STEP) $(SIGNOFF_FLAGS)
 
-# the final netlist against the stepping's own RTL
-che-b1-equivalence: $(STEP1_RTL)
-	+$(STEP1_MAKE) equivalence EQUIV_NETLIST=$(STEP1)/final.v
+# the final netlist against the stepping's own RTL. The sub-make takes the final netlist as
+# made: it has the base's layout rules only, which would lay the stepping out anew in its folder
+che-b1-equivalence: $(STEP1_RTL) $(STEP1)/final.v
+	+$(STEP1_MAKE) -o $(STEP1)/final.v equivalence EQUIV_NETLIST=$(STEP1)/final.v
 
 STEP1_STEPS := che-b1-views signoff-che-b1-run "current-density SIGNOFF_OUT=build/signoff/che_b1 CURRENT_DEF=$(STEP1)/final.def" \
   "clock-latency CLOCK_STEPPING=$(STEP1) CLOCK_STEPPING_SPEF=build/signoff/che_b1/parasitics" \

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--picture", help="a PNG of the window of the change")
     parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="in um")
     parser.add_argument("--move-one-cell", help="write a copy of --before with one standard cell moved by a site, then stop")
+    parser.add_argument("--allowed", nargs="+", metavar="MASK", help="fail when any other mask differs")
     arguments = parser.parse_args()
 
     before = db.Layout()
@@ -200,6 +201,12 @@ def main():
         print(f"compare_masks: {arguments.picture}")
     differing = [row[0] or row[1] for row in rows if row[2] == "differs"]
     print(f"compare_masks: {len(differing)} of {len(rows)} masks differ: {', '.join(differing) if differing else 'none'}")
+    if arguments.allowed:
+        outside = [mask for mask in differing if mask not in arguments.allowed]
+        if outside:
+            print(f"compare_masks: FAIL {len(outside)} masks differ outside {', '.join(arguments.allowed)}: {', '.join(outside)}")
+            return 1
+        print(f"compare_masks: PASS every differing mask is one of {', '.join(arguments.allowed)}")
     return 1 if problems else 0
 
 

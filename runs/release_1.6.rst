@@ -3,10 +3,8 @@ Release 1.6
 ===========
 
 Release 1.6 adds stepping B1 (``che_b1``), stepping B with the ID 0x434845B1, made by a
-metal-only change on stepping B's spare cells (runs/che_b1_eco.rst). Its record run is
-made; its release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-the commit that holds this record's runs/signoff.csv, is not made yet, so release 1.6
-is not complete.
+metal-only change on stepping B's spare cells (runs/che_b1_eco.rst). The release run
+of 79cf548 is not finished, so release 1.6 is not complete.
 
 Record run
 ==========
@@ -45,6 +43,55 @@ SHA-256: base a1db6b26..., speed grade round 2 d639a536..., low-power round 1
 about 75 minutes after stepping B's. The frozen RTL, stepping B's RTL and their builds are
 byte-equal to release 1.5's, since stepping B1's patches apply only to copies in
 build/che_b1.
+
+First release run
+=================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of d1bfff2, the commit that
+holds the record's runs/signoff.csv, took 149 minutes::
+
+  SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS che_eco: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS che_128: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF FAIL che_lp (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS che_b: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS che_b1: 31 passed; not applicable: rebuilt, levels, faults
+  signoff-che-b1-steps: 13 passed, 2 failed
+
+Sign-off's run of stepping B1 signed the record's layout (its report names final.def
+e7fcc237...) and its record check passed on every revision. Two of stepping B1's own
+steps failed. One is the listed clock comparison. The other is the timing of the changed
+paths, which found none of the stepping's new nets::
+
+  eco_b1_id_read                           net   slow_1p08V_125C  absent             absent
+
+The cause was the equivalence step. It runs a sub-make with the build folder set to
+stepping B1's, so that the stepping's RTL is synthesized with stepping B's settings. Since
+bf62aaf that sub-make leaves out the rules of the metal-only change, so its only rule for
+the final netlist was the base's layout rule. In the clean build the stage digests of
+that rule did not exist, and the sub-make laid stepping B1's netlist out anew in
+build/che_b1 (floorplan to routing), over the change's final files. Every own step after
+it read that layout. The equivalence, pin order, floorplan, scan shift and four-state steps
+passed on it. The mask comparison found 19 masks different from stepping B's, but it only
+printed its count::
+
+  compare_masks: 19 of 35 masks differ: Activ.drawing, GatPoly.drawing, Cont.drawing, Metal1.drawing, ...
+
+The record run, at 4775721, came before bf62aaf and is not affected. The antenna decks,
+the current-density check, the views and the clock comparison ran before the equivalence
+step, on the change's layout.
+
+79cf548 fixes both faults. The equivalence step's sub-make takes the final netlist as made
+(``make -o``). The mask comparison fails when a mask outside Metal1, Via1, Metal2, Via2 and
+Metal3 differs. It was seen failing on the moved cell (8 masks outside the five) and on
+the first release run's GDS (14 masks outside), and passing on the change's GDS. This run
+is not the release run.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 79cf548 has not
+finished.
 
 Targets, stepping B1
 ====================
@@ -91,12 +138,12 @@ Changed masks
 
 Against stepping B's GDS, five masks differ: Metal1 (only in Via1 pads), Via1, Metal2,
 Via2 and Metal3 (``make che-b1-masks``; the table is in runs/che_b1_eco.rst). The other
-30 layers of the GDS are stepping B's.
+30 layers of the GDS are stepping B's. Since 79cf548 the step fails when any other mask
+differs.
 
 Open
 ====
 
-- The release run of release 1.6.
 - ``che_b_clock_skew`` and ``che_b1_clock_skew``, and ``che_lp:goals:power_mw``, as
   listed in signoff/pending.
 - The items that release 1.5 lists as open.

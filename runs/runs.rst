@@ -283,3 +283,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0
      - as release 1.5; 1,105,567 (stepping B1)
 
+   * - `Release 1.6 <release_1.6.rst>`_ first release run, make signoff at d1bfff2 with --release, 149 min
+     - che, che_eco, che_128, che_b and che_b1 SIGNOFF PASS (record check passed), che_lp SIGNOFF FAIL on its open power goal alone; stepping B1's own steps after its equivalence step read a layout that the step's sub-make had made anew, and its changed-path timing failed; not the release run
+     - the same as the record
+     - 0
+     - the same as the record
+     - as the record
+     - 0
+     - the same as the record

@@ -3,8 +3,10 @@ Release 1.6
 ===========
 
 Release 1.6 adds stepping B1 (``che_b1``), stepping B with the ID 0x434845B1, made by a
-metal-only change on stepping B's spare cells (runs/che_b1_eco.rst). The release run
-of 79cf548 is not finished, so release 1.6 is not complete.
+metal-only change on stepping B's spare cells (runs/che_b1_eco.rst). Release 1.6 is commit
+79cf548. ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it gave SIGNOFF
+PASS for che, che_eco, che_128, che_b and che_b1, and SIGNOFF FAIL for che_lp on its
+listed power goal alone (see Release run below).
 
 Record run
 ==========
@@ -90,13 +92,46 @@ is not the release run.
 Release run
 ===========
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 79cf548 has not
-finished.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 79cf548 rebuilt all six
+revisions from the RTL and took 140 minutes, 23 more than release 1.5's release run::
+
+  SIGNOFF PASS che: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS che_eco: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS che_128: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF FAIL che_lp (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS che_b: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS che_b1: 31 passed; not applicable: rebuilt, levels, faults
+  signoff-base: 8 passed, 0 failed
+  signoff-eco: 6 passed, 0 failed
+  signoff-antennas: 2 passed, 0 failed
+  signoff-speed-steps: 9 passed, 0 failed
+  signoff-speed-antennas: 2 passed, 0 failed
+  signoff-lp-steps: 8 passed, 1 failed
+  signoff-lp-antennas: 2 passed, 0 failed
+  signoff-che-b-steps: 11 passed, 1 failed
+  signoff-che-b-antennas: 2 passed, 0 failed
+  signoff-che-b1-steps: 14 passed, 1 failed
+  signoff-che-b1-antennas: 2 passed, 0 failed
+
+The record check passed 16 of 16 items on every revision, so every figure matches
+runs/signoff.csv. Stepping B1's frozen check passed on all 14 items: base_layers,
+clock_tree, ports, pins, pin_order, outline and the held layers Metal4, Metal5,
+TopMetal1, TopMetal2, Via3, Via4, TopVia1 and TopVia2. make exits with 2. The failed own
+steps are the listed ones: the low-power layout's sign-off run (its power goal) and the
+clock comparisons of steppings B and B1. The DEFs are the record run's (base a1db6b26...,
+speed grade d639a536..., low-power layout 5c6a57f1..., stepping B 537138a6..., stepping
+B1 e7fcc237...), and build/che_b1 holds no layout stage but the change's own. The mask
+comparison and the changed-path timing gave the record's figures::
+
+  compare_masks: 5 of 35 masks differ: Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing
+  compare_masks: PASS every differing mask is one of Metal1.drawing, Via1.drawing, Metal2.drawing, Via2.drawing, Metal3.drawing
+  worst setup 3.5631 ns, worst hold 0.2379 ns on the changed paths
 
 Targets, stepping B1
 ====================
 
-The other revisions' figures are release 1.5's (runs/release_1.5.rst).
+Figures from the record run, which the release run matched. The other revisions' figures
+are release 1.5's (runs/release_1.5.rst), which both runs of release 1.6 matched too.
 
 .. list-table::
    :header-rows: 1

@@ -291,3 +291,11 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the record
      - 0
      - the same as the record
+   * - `Release 1.6 <release_1.6.rst>`_, make signoff at 79cf548 with --release, 140 min
+     - che, che_eco, che_128, che_b and che_b1 SIGNOFF PASS (record check passed), che_lp SIGNOFF FAIL on its open power goal alone; own checks passed but the steppings' clock comparisons
+     - the same as the record
+     - 0
+     - the same as the record
+     - as the record
+     - 0
+     - the same as the record

@@ -17,28 +17,24 @@ metal-only change on its spare cells.
 
 ![Routed block](runs/base.png)
 
-Release 1.5 is commit 5bde3d5. `make signoff` from a clean checkout of it
+Release 1.6 is commit 79cf548. `make signoff` from a clean checkout of it
 with `--release` gave SIGNOFF PASS for the base `che`, for the 115.2 MHz
-revision `che_eco`, for the 128 MHz speed grade `che_128` and for stepping B
-`che_b` ([release 1.5](runs/release_1.5.rst)). The low-power layout `che_lp`
-is not signed off: its power at the workload is 36.74 mW against the goal of
-at most 35.0 mW, which stands in `signoff/pending`, and every other check of
-it passed. Stepping B's own clock comparison finds its port skews 0.3 to
-44 ps above the base's, all within 150 ps (`che_b_clock_skew` in
-`signoff/pending`). The RTL is
-frozen at 21f6e71, and stepping B's RTL is that RTL with the patch
-`eco/che_b/rtl.patch`.
+revision `che_eco`, for the 128 MHz speed grade `che_128`, for stepping B
+`che_b` and for stepping B1 `che_b1` ([release 1.6](runs/release_1.6.rst)).
+The low-power layout `che_lp` is not signed off: its power at the workload is
+36.74 mW against the goal of at most 35.0 mW, which stands in
+`signoff/pending`, and every other check of it passed. The own clock
+comparison of steppings B and B1 finds their port skews 0.3 to 44 ps above
+the base's, all within 150 ps (`che_b_clock_skew` and `che_b1_clock_skew` in
+`signoff/pending`). The RTL is frozen at 21f6e71. Stepping B's RTL is that
+RTL with the patch `eco/che_b/rtl.patch`, and stepping B1's is stepping B's
+with `eco/che_b1/rtl.patch`.
 
 Stepping B1 `che_b1` reads the ID 0x434845B1 where the others read
 0x43484501. It is stepping B's routed database with eleven spare cells wired
 to decode a read of offset 0x000 into three read-data bits, on Metal1 to
 Metal3 alone: every cell stays where it stands, and the masks from Via3 up are
-stepping B's ([metal-only change](runs/che_b1_eco.rst)). The record run of
-release 1.6 (`make signoff --record` from a clean checkout of 4775721) gave
-SIGNOFF PASS for stepping B1 beside the other five revisions' verdicts of
-release 1.5 ([release 1.6](runs/release_1.6.rst)); the release run is not
-made yet. Its clock comparison with the base misses where stepping B's
-does (`che_b1_clock_skew` in `signoff/pending`).
+stepping B's ([metal-only change](runs/che_b1_eco.rst)).
 
 The base is signed off at 111.36 MHz on the outline fixed at 56% for that freeze
 ([closed base](runs/base_closure.rst)). It still meets 115.2 MHz without an edit
@@ -73,10 +69,10 @@ revision's](runs/power/che_b.rst)).
 ## Targets
 
 Figures from the record run of `make signoff` at f96f690, which the release
-run at 5bde3d5 matched, unless the row names another run. The first four
-columns are unchanged since release 1.4. Stepping B1's column comes from its
-sign-off run on the working tree of 4775721 ([metal-only
-change](runs/che_b1_eco.rst)).
+runs at 5bde3d5 and 79cf548 matched, unless the row names another run. The
+first four columns are unchanged since release 1.4. Stepping B1's column comes
+from the record run of release 1.6 at 4775721, which its release run at
+79cf548 matched ([release 1.6](runs/release_1.6.rst)).
 
 | Target | Specification | Base, 111.36 MHz | 115.2 MHz revision | 128 MHz speed grade | Low-power layout, 115.2 MHz | Stepping B, 115.2 MHz | Stepping B1, 115.2 MHz | Run |
 |---|---|---|---|---|---|---|---|---|
@@ -95,10 +91,10 @@ change](runs/che_b1_eco.rst)).
 | Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | the same, flushed in simulation | the same, flushed in simulation | 8 chains of 954 to 955 flops, spare flops outside, flushed in simulation | stepping B's chains, flushed in simulation | same |
 | Static IR drop per net | 3% | 0.040% (0.48 mV), fed at the top's TopMetal2 crossings | 0.041% (0.50 mV) | 0.046% (0.55 mV) | 0.042% (0.50 mV) | 0.032% (0.38 mV) | 0.032% (0.38 mV) | same |
 | Current density of the grid | technology LEF limits | worst ratio 0.24 (VSS Metal1 rail) | worst ratio 0.24, at its own power | worst ratio 0.27 | worst ratio 0.24 | worst ratio 0.26 | worst ratio 0.26 | `make current-density`, same run |
-| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for stepping B | 35.6 mW, 7.50 mW of it in the SRAMs | 36.9 mW (SRAMs 7.75 mW) | 40.9 mW (SRAMs 8.60 mW) | 36.74 mW (SRAMs 7.75 mW), open | 29.71 mW (SRAMs 7.75 mW), goal at most 34.0 mW | 29.71 mW (0.3 uW over stepping B's), goal at most 34.0 mW | same |
+| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for steppings B and B1 | 35.6 mW, 7.50 mW of it in the SRAMs | 36.9 mW (SRAMs 7.75 mW) | 40.9 mW (SRAMs 8.60 mW) | 36.74 mW (SRAMs 7.75 mW), open | 29.71 mW (SRAMs 7.75 mW), goal at most 34.0 mW | 29.71 mW (0.3 uW over stepping B's), goal at most 34.0 mW | same |
 | The low-power layout at 111.36 MHz | | | | | setup +0.557 ns at 8.9799 ns, power 35.53 mW |  |  | `make lp-base-clock`, same run |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | the same | the same | the same | the same; new wiring on Metal2 and Metal3 | same |
-| DRC, LVS, router violations | clean | clean (590 rules; the kit's 862 with extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean (862 rules in the record run), clean, 0 | clean (862 rules), clean, 0 | same |
+| DRC, LVS, router violations | clean | clean (590 rules; the kit's 862 with extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean (862 rules in the record run), clean, 0 | clean (862 rules in the record run), clean, 0 | same |
 | Antennas at the block's edge | | diode within 10 um of each of 147 input pins; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | same |
 | Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved, the last against the frozen netlist | the round against the base's routed netlist proved, and against the frozen netlist | final netlist against the stepping's RTL proved | final netlist against its resynthesized RTL and that RTL proved | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.1%; 27 of 30, 18 of 20 | the same | the same | the same | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | 99.5%, 98.5%; 27 of 30, 18 of 20 on its own RTL | same |
@@ -120,8 +116,7 @@ for both modes, floorplan at 56% start utilization, power grid with the top's
 feed stated, scan, placement, tie cells beside their loads, clock trees,
 routing, edge antenna diodes at the pins, GDS and the hand-off views of all
 six revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of
-both modes, pin order), sign-off of all but the low-power layout (stepping
-B1 in a run on the working tree, its release runs still to come), the timing
+both modes, pin order), sign-off of all but the low-power layout, the timing
 ECO rounds of the 128 MHz speed grade and the power-recovery round of the
 low-power layout with their records, stepping B's gating analysis, RTL patch,
 spare cells and layout, stepping B1's metal-only change on those spare
@@ -153,8 +148,6 @@ Open:
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures within 2 ps
   and the same misses.
-- Release 1.6: the record run is made and runs/signoff.csv holds stepping
-  B1's rows; the release run with `--release` is not made yet.
 - The timing rounds size cells only. The stage's buffering path is untried on
   this design, since the layout tool's own repair added 687 buffers for a 1 ps
   miss.
@@ -162,12 +155,12 @@ Open:
   buffer is at the largest drive; more margin there would need its loads split.
 - The pin order's acceptance by the joint detector's owner lies outside the
   project.
-- 448 compare points of the rtl check (450 for stepping B) rest on random
+- 448 compare points of the rtl check (450 for steppings B and B1) rest on random
   cycles; LANES = 3 has bench runs only.
 - The release run leaves out the kit's extra DRC rules for a block of over
-  10,000 cells. The record run ran them (862 rules) on all five revisions.
-  Sign-off's DRC does not check metal density and takes the SRAMs as the kit's
-  black boxes.
+  10,000 cells. The record run of release 1.6 ran them (862 rules) on all six
+  revisions. Sign-off's DRC does not check metal density and takes the SRAMs
+  as the kit's black boxes.
 
 ## Running
 

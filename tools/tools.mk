@@ -37,10 +37,11 @@ define prove
 bash tools/eqcheck.sh $(1) $(2) $(3) $(RTL)
 endef
 
-# $(call simulate,LOG,TOP,SOURCES,PLUSARGS_FILE): a four-state run from X with the kit's
-# models untimed; it passes on exit 0 with a closing line of no failures
+# $(call simulate,LOG,TOP,SOURCES,PLUSARGS_FILE,DEFINES): a four-state run from X with the kit's
+# models untimed, DEFINES being macros as NAME or NAME=VALUE; it passes on exit 0 with a closing
+# line of no failures
 define simulate
-( mkdir -p $(dir $(1)) && $(SIMULATOR) sim -nospecify -D FUNCTIONAL --top $(2) --seed $(SEED) --threads $(THREADS) \
+( mkdir -p $(dir $(1)) && $(SIMULATOR) sim -nospecify -D FUNCTIONAL $(addprefix -D ,$(5)) --top $(2) --seed $(SEED) --threads $(THREADS) \
   $(3) $(if $(4),-f $(4)) +seed=$(SEED) > $(1) 2>&1; status=$$?; cat $(1); \
   test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(1) )
 endef

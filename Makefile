@@ -313,7 +313,7 @@ model-test:
 	python3 -m pytest -q model
 
 CI_STEPS = signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
-  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim \
+  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim reset-sweep-sim \
   che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil \
   che-b1-ci che-b1-early che-b1-axil che-b1-locked-bench
 
@@ -962,6 +962,23 @@ AXIL_DIR ?= build/axil
 axil-port-sim:
 	@$(if $(strip $(AXIL_RTL)),,$(error no RTL files for axil-port-sim))$(call expected_id_args,$(AXIL_DIR)/expected_id.args) || exit 1; \
 	$(call simulate,$(AXIL_DIR)/port.$(SEED).log,axil_port_tb,$(CELL_MODELS) $(AXIL_RTL) tests/axil/axil_port_tb.sv,$(AXIL_DIR)/expected_id.args)
+
+# core_rst_n swept across a short window's hand-off, a record's last word and the slot cycles event,
+# at both lane counts; both runs report before either fails
+RESET_RTL ?= $(DESIGN_FILES)
+RESET_DIR ?= build/resets
+
+.PHONY: reset-sweep-sim
+
+reset-sweep-sim:
+	@$(if $(strip $(RESET_RTL)),,$(error no RTL files for reset-sweep-sim))status=0; \
+	for lanes in 2 3; do \
+	  echo "reset sweep at LANES = $$lanes"; start=$$(date +%s); \
+	  $(call simulate,$(RESET_DIR)/lanes$$lanes.log,reset_sweep_tb,$(CELL_MODELS) $(RESET_RTL) tests/resets/reset_sweep_tb.sv,,CHE_LANES=$$lanes) \
+	    || { status=1; echo "reset sweep at LANES = $$lanes failed"; }; \
+	  echo "reset sweep at LANES = $$lanes took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
 
 # $(call axil_broken,N,DIFF,CHECK): the bench on a copy of rtl/ with DIFF applied, which passes only
 # when the bench runs to its closing line and CHECK is among the failed checks

@@ -124,8 +124,8 @@ cells, the power breakdown, the worst paths by class, the slack at
 faster clocks ([faster clocks](runs/paths/faster_clocks.rst)), and the
 project's own scan shift, four-state, floorplan, pin order, current-density
 (on every revision), stricter antenna, long-wire antenna probe, ECO comparison,
-round gain, signed database, equivalence, register port, clock latency and
-floorplan comparison checks. The round stage's own
+round gain, signed database, equivalence, register port, core reset sweep, clock
+latency and floorplan comparison checks. The round stage's own
 extraction now matches sign-off's.
 
 Open:
@@ -148,6 +148,17 @@ Open:
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures within 2 ps
   and the same misses.
+- `make reset-sweep-sim` fails on the present RTL at both lane counts, with
+  120 of 3,125 points. A short window whose drop meets core_rst_n before the
+  capture side has taken the acknowledge is counted twice in DROP_SHORT and
+  sets IRQ_STATUS.DROPPED twice (core_rst_n asserted 3.1 to 5.3 core_clk
+  cycles after the window's last beat, 112 points). A record whose last word is
+  taken on an axil_clk edge is not counted in SLOTS_DONE, RECORD_DONE or irq
+  when core_rst_n follows within one core_clk cycle (8 points). The sequencer
+  counts a drop when it decides it, and the reset clears the acknowledge before
+  the capture side sees it, so the window is found and dropped again after the
+  release. The same reset cuts the sequencer's two-cycle event pulses, which
+  loses the record's count. The RTL is not changed in this revision.
 - The timing rounds size cells only. The stage's buffering path is untried on
   this design, since the layout tool's own repair added 687 buffers for a 1 ps
   miss.
@@ -173,7 +184,8 @@ the model's own tests, every bench run at LANES = 3 (`make lanes3-sim`, which
 the sign-off bench cannot do, as it may not override parameters), synthesis
 through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed DEF,
-`scripts/check_floorplan.py` and the pin order check, and for stepping B the
+`scripts/check_floorplan.py`, the pin order check, the register port bench and
+the core reset sweep at LANES = 2 and 3 (`make reset-sweep-sim`), and for stepping B the
 register port bench, its bench, coverage and mutants on its own RTL, its
 synthesis through global placement with the early sign-off run and the
 floorplan check, and for stepping B1 its bench, coverage and mutants on its

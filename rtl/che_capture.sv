@@ -37,9 +37,11 @@ module che_capture (
   logic       close;
 
   // core levels, read as owned from reset until the real values arrive
+  // They choose the bank of an opening beat, so they reset on a clock edge.
   che_sync #(
     .WIDTH       (4),
-    .RESET_VALUE (4'b1111)
+    .RESET_VALUE (4'b1111),
+    .SYNC_RESET  (1'b1)
   ) u_bank_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -76,7 +78,10 @@ module che_capture (
   assign cap_din1 = s_axis_tdata[63:32];
 
   // window state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // It drives the memory address and the length check of the enable, so a reset clears it on a
+  // clock edge and never moves those pins between edges. core_seen takes s_axis_tready and the
+  // enable low at once.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
       beat_count <= 9'd0;

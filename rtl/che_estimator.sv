@@ -661,16 +661,13 @@ module che_estimator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_en    <= 1'b0;
-      cap_addr  <= '0;
       acc_en    <= 1'b0;
       acc_we    <= 1'b0;
       acc_addr  <= '0;
       acc_din0  <= '0;
       acc_din1  <= '0;
       gram_en   <= 1'b0;
-      gram_addr <= '0;
       pinv_en   <= 1'b0;
-      pinv_addr <= '0;
       out_en    <= 1'b0;
       out_we    <= 1'b0;
       out_addr  <= '0;
@@ -678,6 +675,33 @@ module che_estimator #(
       out_din1  <= '0;
     end else begin
       cap_en <= (correlating && issuing) || gsm_reading;
+
+      acc_en   <= acc_reading || acc_writing;
+      acc_we   <= acc_writing;
+      acc_addr <= acc_reading ? {1'b0, sample_index} : (acc_writing ? write_tap : 8'd0);
+      acc_din0 <= acc_writing ? correlation_word[0] : 48'd0;
+      acc_din1 <= acc_writing ? correlation_word[1] : 48'd0;
+
+      gram_en <= deconvolving && step_delay[1];
+      pinv_en <= gsm_reading;
+
+      out_en   <= out_writing;
+      out_we   <= out_writing;
+      out_addr <= out_writing ? write_tap : 8'd0;
+      out_din0 <= out_writing ? tap_word[0] : 32'd0;
+      out_din1 <= out_writing ? tap_word[1] : 32'd0;
+    end
+  end
+
+  // addresses of the memories that keep their contents through a reset
+  // A reset assertion takes only the enables low at once. The addresses clear on a clock edge,
+  // so no address pin moves between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_addr  <= '0;
+      gram_addr <= '0;
+      pinv_addr <= '0;
+    end else begin
       if (correlating && issuing) begin
         cap_addr <= {bank, offset + {1'b0, sample_index}};
       end else if (gsm_reading) begin
@@ -686,23 +710,8 @@ module che_estimator #(
         cap_addr <= '0;
       end
 
-      acc_en   <= acc_reading || acc_writing;
-      acc_we   <= acc_writing;
-      acc_addr <= acc_reading ? {1'b0, sample_index} : (acc_writing ? write_tap : 8'd0);
-      acc_din0 <= acc_writing ? correlation_word[0] : 48'd0;
-      acc_din1 <= acc_writing ? correlation_word[1] : 48'd0;
-
-      gram_en   <= deconvolving && step_delay[1];
       gram_addr <= (deconvolving && step_delay[1]) ? {code_select, index_delay[1]} : 9'd0;
-
-      pinv_en   <= gsm_reading;
       pinv_addr <= gsm_reading ? {tsc, batch[1], position[3:0]} : 8'd0;
-
-      out_en   <= out_writing;
-      out_we   <= out_writing;
-      out_addr <= out_writing ? write_tap : 8'd0;
-      out_din0 <= out_writing ? tap_word[0] : 32'd0;
-      out_din1 <= out_writing ? tap_word[1] : 32'd0;
     end
   end
 

@@ -132,16 +132,23 @@ module che_residual (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_en    <= 1'b0;
-      cap_addr  <= '0;
       cap_valid <= '0;
       load_index  <= '{default: '0};
     end else begin
       cap_en      <= cap_request;
-      cap_addr    <= cap_request ? {bank_q, offset_q + sample_index} : 9'd0;
       cap_valid   <= {cap_valid[2], cap_en};
       load_index[1] <= phase[1:0];
       load_index[2] <= load_index[1];
       load_index[3] <= load_index[2];
+    end
+  end
+
+  // the capture memory address clears on a clock edge, so a reset assertion moves no address pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_addr <= '0;
+    end else begin
+      cap_addr <= cap_request ? {bank_q, offset_q + sample_index} : 9'd0;
     end
   end
 

@@ -96,6 +96,9 @@ module che_sequencer (
   logic              decide;
   logic              drop_long;
   logic              drop_short;
+  logic [1:0]        drop_long_held;
+  logic [1:0]        drop_short_held;
+  logic [1:0]        handed_back;
   logic              slot_go;
   logic              est_stage;
   logic              cap_held;
@@ -118,8 +121,11 @@ module che_sequencer (
   logic [EVENTS-1:0] event_pulse;
 
   // capture side levels
+  // req ends the hand-off that counts a drop, so it resets on a clock edge and an assertion never
+  // shows a hand-off that did not happen
   che_sync #(
-    .WIDTH (2)
+    .WIDTH      (2),
+    .SYNC_RESET (1'b1)
   ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -245,6 +251,27 @@ module che_sequencer (
     end
   end
 
+  // drops count when the capture side takes the bank back, so a core reset before that point
+  // finds the window again and counts it once then
+  assign handed_back = bank_ack & ~req_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_long_held <= 2'b00;
+      drop_short_held <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if ((drop_long || drop_short) && candidate == 1'(b)) begin
+          drop_long_held[b] <= drop_long;
+          drop_short_held[b] <= drop_short;
+        end else if (handed_back[b]) begin
+          drop_long_held[b] <= 1'b0;
+          drop_short_held[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // start command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,10 +379,10 @@ module che_sequencer (
     end
   end
 
+  // no reset: the count travels with its event, which the register bank takes after a core reset
+  // has begun, and every slot loads it afresh
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_cycles <= 16'd0;
-    end else if (est_done) begin
+    if (est_done) begin
       slot_cycles <= (est_cycles == 16'hffff) ? est_cycles : est_cycles + 16'd1;
     end else if ((fit_start || fit_stage) && !fit_done && slot_cycles != 16'hffff) begin
       slot_cycles <= slot_cycles + 16'd1;
@@ -374,22 +401,14 @@ module che_sequencer (
   end
 
   // events last two core cycles, which one axil_clk edge sees
-  assign event_now = {fit_done, est_stalled, window_cut, drop_long, drop_short, record_sent};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_last <= '0;
-    end else begin
-      event_last <= event_now;
-    end
-  end
+  // A core reset stops new events but lets a begun pulse run its two cycles, so the register bank
+  // still counts it.
+  assign event_now = {fit_done, est_stalled, window_cut, |(handed_back & drop_long_held),
+                      |(handed_back & drop_short_held), record_sent};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_pulse <= '0;
-    end else begin
-      event_pulse <= event_now | event_last;
-    end
+    event_last <= rst_n ? event_now : '0;
+    event_pulse <= (rst_n ? event_now : '0) | event_last;
   end
 
   assign event_record = event_pulse[0];
@@ -405,13 +424,22 @@ module che_sequencer (
   assign mem_decide = mem_req & ~mem_ack & ~mem_issue & ~mem_read & ~mem_select;
   assign mem_refuse = mem_decide & slot_locked;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // mem_issue drives the GRAM and PINV write enable, address, data and mask together, so it
+  // resets on a clock edge: a write that a reset assertion meets either completes at that edge or
+  // does not begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_issue <= 1'b0;
+    end else begin
+      mem_issue <= mem_decide & ~slot_locked;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mem_read <= 1'b0;
       mem_select <= 1'b0;
     end else begin
-      mem_issue <= mem_decide & ~slot_locked;
       mem_read <= mem_issue;
       mem_select <= mem_read;
     end

@@ -130,16 +130,14 @@ diff -ruN a/rtl/che_estimator.sv b/rtl/che_estimator.sv
          .estimate_select  (estimate_select),
          .power_select     (power_issue),
          .sample_i         (lane_sample_i[antenna][lane]),
-@@ -665,17 +689,11 @@
+@@ -664,29 +688,43 @@
        acc_en    <= 1'b0;
        acc_we    <= 1'b0;
        acc_addr  <= '0;
 -      acc_din0  <= '0;
 -      acc_din1  <= '0;
        gram_en   <= 1'b0;
-       gram_addr <= '0;
        pinv_en   <= 1'b0;
--      pinv_addr <= '0;
        out_en    <= 1'b0;
        out_we    <= 1'b0;
 -      out_addr  <= '0;
@@ -147,20 +145,18 @@ diff -ruN a/rtl/che_estimator.sv b/rtl/che_estimator.sv
 -      out_din1  <= '0;
      end else begin
        cap_en <= (correlating && issuing) || gsm_reading;
-       if (correlating && issuing) begin
-@@ -689,17 +707,43 @@
+ 
        acc_en   <= acc_reading || acc_writing;
        acc_we   <= acc_writing;
        acc_addr <= acc_reading ? {1'b0, sample_index} : (acc_writing ? write_tap : 8'd0);
 -      acc_din0 <= acc_writing ? correlation_word[0] : 48'd0;
 -      acc_din1 <= acc_writing ? correlation_word[1] : 48'd0;
  
-       gram_en   <= deconvolving && step_delay[1];
-       gram_addr <= (deconvolving && step_delay[1]) ? {code_select, index_delay[1]} : 9'd0;
+       gram_en <= deconvolving && step_delay[1];
+       pinv_en <= gsm_reading;
  
--      pinv_en   <= gsm_reading;
-+      pinv_en <= gsm_reading;
-+
+-      out_en   <= out_writing;
+-      out_we   <= out_writing;
 +      out_en <= out_writing;
 +      out_we <= out_writing;
 +    end
@@ -180,16 +176,6 @@ diff -ruN a/rtl/che_estimator.sv b/rtl/che_estimator.sv
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      pinv_addr <= '0;
-+    end else if (gsm_reading || pinv_en) begin
-       pinv_addr <= gsm_reading ? {tsc, batch[1], position[3:0]} : 8'd0;
-+    end
-+  end
- 
--      out_en   <= out_writing;
--      out_we   <= out_writing;
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
 +      out_addr <= '0;
 +      out_din0 <= '0;
 +      out_din1 <= '0;
@@ -197,6 +183,18 @@ diff -ruN a/rtl/che_estimator.sv b/rtl/che_estimator.sv
        out_addr <= out_writing ? write_tap : 8'd0;
        out_din0 <= out_writing ? tap_word[0] : 32'd0;
        out_din1 <= out_writing ? tap_word[1] : 32'd0;
+@@ -711,7 +749,10 @@
+       end
+ 
+       gram_addr <= (deconvolving && step_delay[1]) ? {code_select, index_delay[1]} : 9'd0;
+-      pinv_addr <= gsm_reading ? {tsc, batch[1], position[3:0]} : 8'd0;
++
++      if (gsm_reading || pinv_en) begin
++        pinv_addr <= gsm_reading ? {tsc, batch[1], position[3:0]} : 8'd0;
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/che_regbank.sv b/rtl/che_regbank.sv
 --- a/rtl/che_regbank.sv
 +++ b/rtl/che_regbank.sv

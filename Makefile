@@ -314,8 +314,10 @@ model-test:
 
 CI_STEPS = signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
   "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim reset-sweep-sim \
-  che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil \
-  che-b1-ci che-b1-early che-b1-axil che-b1-locked-bench
+  reset-memory-pins reset-memory-pins-broken \
+  che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil che-b-resets \
+  "reset-memory-pins RESET_PINS_NETLIST=$(STEP)/placed.v" \
+  che-b1-ci che-b1-early che-b1-axil che-b1-locked-bench che-b1-resets
 
 # every step runs, so that one failure does not hide the next
 ci:
@@ -341,7 +343,7 @@ signoff-eco-run:
 
 FINAL_CHECKS := "scan-sim SIM_NETLIST=$(BUILD)/final.v" "xprop-sim SIM_NETLIST=$(BUILD)/final.v" \
   "check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" "check-pin-order PIN_ORDER_DEF=$(BUILD)/final.def" \
-  "equivalence EQUIV_NETLIST=$(BUILD)/final.v"
+  "equivalence EQUIV_NETLIST=$(BUILD)/final.v" "reset-memory-pins RESET_PINS_NETLIST=$(BUILD)/final.v"
 BASE_STEPS := views signoff-run current-density $(FINAL_CHECKS)
 ECO_STEPS = eco eco-views signoff-eco-run "current-density SIGNOFF_OUT=build/signoff/che_eco CURRENT_DEF=$(ECO_SIGNED)/final.def" \
   eco-check "check-pin-order PIN_ORDER_DEF=$(ECO_SIGNED)/final.def"
@@ -663,7 +665,7 @@ speed-clocks:
 SPEED_STEPS := speed-views signoff-speed-run "current-density SIGNOFF_OUT=build/signoff/che_128 CURRENT_DEF=$(SPEED)/final.def" \
   speed-check speed-paths speed-clocks \
   "check-pin-order PIN_ORDER_DEF=$(SPEED)/final.def" "check-floorplan FLOORPLAN_DEF=$(SPEED)/final.def" \
-  "scan-sim SIM_NETLIST=$(SPEED)/final.v SCAN_DIR=$(SPEED)/scan"
+  "scan-sim SIM_NETLIST=$(SPEED)/final.v SCAN_DIR=$(SPEED)/scan" "reset-memory-pins RESET_PINS_NETLIST=$(SPEED)/final.v"
 
 signoff-speed-steps:
 	$(call run_steps,$(SPEED_STEPS))
@@ -855,7 +857,7 @@ lp-base-clock: lp-clocks $(LP)/signoff_111/report.json
 LP_STEPS := lp-views signoff-lp-run "current-density SIGNOFF_OUT=build/signoff/che_lp CURRENT_DEF=$(LP)/final.def" \
   lp-check lp-power lp-base-clock \
   "check-pin-order PIN_ORDER_DEF=$(LP)/final.def" "check-floorplan FLOORPLAN_DEF=$(LP)/final.def" \
-  "scan-sim SIM_NETLIST=$(LP)/final.v SCAN_DIR=$(LP)/scan"
+  "scan-sim SIM_NETLIST=$(LP)/final.v SCAN_DIR=$(LP)/scan" "reset-memory-pins RESET_PINS_NETLIST=$(LP)/final.v"
 
 signoff-lp-steps:
 	$(call run_steps,$(LP_STEPS))
@@ -1001,6 +1003,36 @@ axil-port-broken:
 	$(call axil_broken,1,tests/axil/broken_write_after_read.diff,write 1 cycle after read) || status=1; \
 	$(call axil_broken,2,tests/axil/broken_reset_answer.diff,answer after reset) || status=1; \
 	exit $$status
+
+# the memories that keep their contents through every reset: no asynchronous reset may move
+# an address, data or mask pin of theirs or raise an enable
+RESET_PINS_NETLIST ?= $(BUILD)/synth/che.v
+RESET_PINS_MEMORIES := u_cap0.u_macro u_cap1.u_macro u_gram.u_macro u_pinv.u_macro
+RESET_PINS_BROKEN := build/reset_pins_broken
+STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: reset-memory-pins reset-memory-pins-broken
+
+reset-memory-pins: $(RESET_PINS_NETLIST)
+	python3 scripts/reset_memory_pins.py --netlist $< --liberty $(STDCELL_SLOW_LIB) \
+	  $(addprefix --memory ,$(RESET_PINS_MEMORIES)) --reset core_rst_n --reset axil_rst_n --reset dfe_rst_n \
+	  --constant test_mode=0 --constant scan_en=0
+
+# the check on a netlist of the RTL with the capture's window state reset asynchronously again,
+# where it must fail on the capture memories' address and enable pins
+reset-memory-pins-broken:
+	rm -rf $(RESET_PINS_BROKEN) && mkdir -p $(RESET_PINS_BROKEN) && cp -r rtl $(RESET_PINS_BROKEN)/
+	patch -s -p1 -d $(RESET_PINS_BROKEN) < tests/resets/broken_window_state.diff
+	+$(MAKE) --no-print-directory BUILD=$(RESET_PINS_BROKEN) RTL="$(addprefix $(RESET_PINS_BROKEN)/,$(RTL))" \
+	  $(RESET_PINS_BROKEN)/synth/che.v > $(RESET_PINS_BROKEN)/synth.log
+	@if $(MAKE) --no-print-directory reset-memory-pins RESET_PINS_NETLIST=$(RESET_PINS_BROKEN)/synth/che.v \
+	    > $(RESET_PINS_BROKEN)/check.log 2>&1; then \
+	  echo "reset-memory-pins-broken: the check passed on the broken copy, failed"; exit 1; fi; \
+	grep -E 'A_(ADDR\[0\]|MEN)|FAIL' $(RESET_PINS_BROKEN)/check.log; \
+	if grep -q 'u_cap0.u_macro.A_ADDR\[0\]: 1 asynchronously reset' $(RESET_PINS_BROKEN)/check.log \
+	    && grep -q 'u_cap0.u_macro.A_MEN: .*raises the pin' $(RESET_PINS_BROKEN)/check.log; then \
+	  echo "reset-memory-pins-broken: the check failed on the broken copy as it should, passed"; \
+	else echo "reset-memory-pins-broken: the check stopped without failing the capture pins, failed"; exit 1; fi
 
 # clock insertion and skew of a routed layout, one timing session a corner on sign-off's
 # parasitics, held to the base's; both reports use the stepping's core_clk, which moves no
@@ -1149,11 +1181,16 @@ signoff-che-b-run: $(STEP_RTL)
 STEP_STEPS := che-b-views signoff-che-b-run "current-density SIGNOFF_OUT=build/signoff/che_b CURRENT_DEF=$(STEP)/final.def" \
   clock-latency same-floorplan che-b-equivalence che-b-power \
   che-b-axil "check-pin-order PIN_ORDER_DEF=$(STEP)/final.def" "check-floorplan FLOORPLAN_DEF=$(STEP)/final.def" \
-  "scan-sim SIM_NETLIST=$(STEP)/final.v SCAN_DIR=$(STEP)/scan" che-b-xprop
+  "scan-sim SIM_NETLIST=$(STEP)/final.v SCAN_DIR=$(STEP)/scan" che-b-xprop che-b-resets \
+  "reset-memory-pins RESET_PINS_NETLIST=$(STEP)/final.v"
 
 # the register port's bench and the four-state run on the stepping's RTL
 che-b-axil: $(STEP_RTL)
 	$(MAKE) --no-print-directory axil-port-sim AXIL_RTL="$(STEP_RTL)" AXIL_DIR=$(STEP)/axil EXPECTED_ID=43484501
+
+# the core reset sweeps on the stepping's RTL
+che-b-resets: $(STEP_RTL)
+	$(MAKE) --no-print-directory reset-sweep-sim RESET_RTL="$(STEP_RTL)" RESET_DIR=$(STEP)/resets
 
 che-b-xprop: $(STEP_RTL)
 	$(MAKE) --no-print-directory xprop-sim SIM_NETLIST=$(STEP)/final.v SIM_RTL="$(STEP_RTL)" XPROP_DIR=$(STEP)/xprop EXPECTED_ID=43484501
@@ -1169,7 +1206,7 @@ signoff-che-b:
 	$(MAKE) --no-print-directory che-b
 	$(MAKE) --no-print-directory -j 2 signoff-che-b-steps signoff-che-b-antennas
 
-.PHONY: che-b-axil che-b-xprop che-b-power che-b-equivalence che-b-views signoff-che-b-run signoff-che-b-steps signoff-che-b-antennas signoff-che-b
+.PHONY: che-b-axil che-b-resets che-b-xprop che-b-power che-b-equivalence che-b-views signoff-che-b-run signoff-che-b-steps signoff-che-b-antennas signoff-che-b
 
 # stepping B1: stepping B's routed layout with the ID changed on its spare cells. Its RTL is
 # stepping B's with eco/che_b1/rtl.patch, made again when either changes in content, and
@@ -1261,10 +1298,13 @@ che-b1-early: che-b-place
 che-b1-axil: $(STEP1_RTL)
 	$(MAKE) --no-print-directory axil-port-sim AXIL_RTL="$(STEP1_RTL)" AXIL_DIR=$(STEP1)/axil EXPECTED_ID=$(STEP1_ID)
 
+che-b1-resets: $(STEP1_RTL)
+	$(MAKE) --no-print-directory reset-sweep-sim RESET_RTL="$(STEP1_RTL)" RESET_DIR=$(STEP1)/resets
+
 che-b1-xprop: $(STEP1_RTL)
 	$(MAKE) --no-print-directory xprop-sim SIM_NETLIST=$(STEP1)/final.v SIM_RTL="$(STEP1_RTL)" XPROP_DIR=$(STEP1)/xprop EXPECTED_ID=$(STEP1_ID)
 
-.PHONY: che-b1-rtl che-b1-synth che-b1-tb che-b1-locked-bench che-b1-ci che-b1-early che-b1-axil che-b1-xprop
+.PHONY: che-b1-rtl che-b1-synth che-b1-tb che-b1-locked-bench che-b1-ci che-b1-early che-b1-axil che-b1-resets che-b1-xprop
 
 # the metal-only change on stepping B's routed database, as a scripted stage: the connections of
 # eco/che_b1/edits.tsv are made, the wire pieces that served a freed pin are cut, the new nets
@@ -1422,7 +1462,8 @@ STEP1_STEPS := che-b1-views signoff-che-b1-run "current-density SIGNOFF_OUT=buil
   "clock-latency CLOCK_STEPPING=$(STEP1) CLOCK_STEPPING_SPEF=build/signoff/che_b1/parasitics" \
   "same-floorplan FLOORPLAN_LAYOUT=$(STEP1)/final.def" che-b1-equivalence che-b1-locked-bench che-b1-axil \
   "check-pin-order PIN_ORDER_DEF=$(STEP1)/final.def" "check-floorplan FLOORPLAN_DEF=$(STEP1)/final.def FLOORPLAN_USED_SPARES=eco/che_b1/edits.tsv" \
-  "scan-sim SIM_NETLIST=$(STEP1)/final.v SCAN_DIR=$(STEP1)/scan" che-b1-xprop che-b1-masks che-b1-timing che-b1-spares
+  "scan-sim SIM_NETLIST=$(STEP1)/final.v SCAN_DIR=$(STEP1)/scan" che-b1-xprop che-b1-masks che-b1-timing che-b1-spares \
+  che-b1-resets "reset-memory-pins RESET_PINS_NETLIST=$(STEP1)/final.v"
 
 signoff-che-b1-steps:
 	$(call run_steps,$(STEP1_STEPS))

@@ -191,7 +191,7 @@ Channel estimator specification, section Resets, describes.
   reset. Inside a window s_axis_tuser is ignored, so a packet that the
   front-end cuts without tlast would otherwise run into the next one.
 - s_axis_tready falls 2 to 3 dfe_clk cycles after core_rst_n is asserted
-  and stays 0 until about 8 dfe_clk cycles after its release, and the
+  and can be 1 again within 3 dfe_clk cycles of its release, and the
   front-end must hold its samples meanwhile.
 - scan_en and test_mode are tied to 0 in functional mode.
 

@@ -330,7 +330,8 @@ the reset.
      - DROPS.DROP_SHORT
    * - cut by dfe_rst_n
      - dropped when the reset is seen
-     - DROPS.DROP_CUT
+     - DROPS.DROP_CUT. A cut that core_rst_n meets before the core has seen
+       it is not counted.
 
 A dropped window frees its bank at once, sets IRQ_STATUS.DROPPED and
 consumes no START. After dfe_rst_n the capture side is outside a window, so
@@ -347,9 +348,9 @@ section Record.
 m_axis_tvalid, m_axis_tdata and m_axis_tlast are registers. Once
 m_axis_tvalid is 1 the word and m_axis_tlast hold until m_axis_tready is 1.
 Words of a record may be separated by cycles with m_axis_tvalid = 0. With
-m_axis_tready held at 1 the block sends about one word every two core_clk
-cycles, so a TD-SCDMA record takes about 532 cycles and a GSM record about
-52.
+m_axis_tready held at 1 the block sends one word every two core_clk cycles,
+so the last word of a TD-SCDMA record is accepted 530 cycles after the
+first, and of a GSM record 50 cycles after.
 
 m_axis_tready may stay 0 as long as the receiver needs. The next slot still
 starts, and in TD-SCDMA correlates, but its deconvolution or pseudo-inverse
@@ -573,7 +574,9 @@ Fields
      - [15:0]
      - core_clk cycles of the last slot, from the cycle in which its
        estimator starts through the cycle in which its record is complete in
-       OUT, both counted, saturates at 65535
+       OUT, both counted, saturates at 65535. A slot that does not wait for
+       OUT reads 20,908 in TD-SCDMA and 352 in GSM at LANES = 2, and 15,579
+       and 357 at LANES = 3.
    * - CODE[k][w]
      - [31:0]
      - chip t of code k in bits [2(t mod 16) + 1 : 2(t mod 16)] of word
@@ -588,7 +591,9 @@ Fields
 
 STATUS is sampled from the core_clk domain and can be one axil_clk cycle
 old. The counters, RECORD_DONE and DROPPED take their events from the
-core_clk domain.
+core_clk domain. An event reaches them at the first axil_clk rising edge
+after the core_clk edge at which it occurs (for RECORD_DONE, the edge that
+takes the last word), and irq follows one axil_clk cycle later.
 
 irq is a register that is 1 when some bit is 1 in both IRQ_STATUS and
 IRQ_ENABLE. It follows a change of either register one axil_clk cycle
@@ -615,8 +620,9 @@ Concurrent requests
      - SLVERR, no effect, read data 0. Software loads GRAM and PINV with
        ENABLE 0 and BUSY 0.
    * - GRAM or PINV access in progress when core_rst_n is asserted
-     - The access completes with SLVERR and read data 0. A write may or may
-       not have taken effect.
+     - The access completes with SLVERR and read data 0. An assertion within
+       2 axil_clk cycles before the response rises can instead let the
+       access complete normally. A write may or may not have taken effect.
    * - Access accepted after core_rst_n is asserted and before the ready
        outputs fall (up to 2 axil_clk cycles)
      - A register or CODE access completes normally. A GRAM or PINV access
@@ -691,8 +697,8 @@ reset.
      - 0 at once
    * - Ready again after release
      - s_axis_tready within 4 dfe_clk cycles
-     - s_axis_tready within about 8 dfe_clk cycles, the register port
-       within 4 core_clk and 4 axil_clk cycles
+     - s_axis_tready within 3 dfe_clk cycles, the register port's ready
+       outputs within 4 axil_clk cycles
      - the register port after the fourth axil_clk rising edge, as given
        below
 
@@ -720,5 +726,5 @@ A transaction in progress on the register port when axil_rst_n is asserted
 is abandoned, so the AXI4-Lite master must be reset with it. A record cut by
 core_rst_n ends without m_axis_tlast, and no word of it is sent after the
 release, so the receiver must be reset with core_rst_n. What each reset
-does to the slot in progress, the pending windows and the registers is given
+does to the slots in progress, the pending windows and the registers is given
 in Channel estimator specification, section Resets.

@@ -238,7 +238,7 @@ Stages
 3. Levinson-Durbin unit. It writes OUT[128..132] of both antennas. The record
    is then complete in OUT, STATUS.BUSY falls and SLOT_CYCLES is updated.
 4. Output unit. It takes its own copy of the mode and streams the record,
-   reading OUT one word ahead, at about one word every two cycles. When the
+   reading OUT one word ahead, at most one word every two cycles. When the
    last word has been accepted, OUT is free, SLOTS_DONE counts the record
    and IRQ_STATUS.RECORD_DONE is set.
 
@@ -290,9 +290,9 @@ lanes 0 and 1 only, so their counts do not depend on LANES. The rebuild takes
    * - Residual and Levinson-Durbin units, start to done
      - 4,369
      - 4,369
-   * - Record, 266 words with tready high
-     - about 532
-     - about 532
+   * - Record, first to last word accepted, tready high
+     - 530
+     - 530
    * - Window complete to last word (sum)
      - about 21,440
      - about 16,110
@@ -314,7 +314,7 @@ side by side, which is why LANES is at least 2.
 A GSM slot is short. The pseudo-inverse pass takes 85 cycles (90 at
 LANES = 3). The residual unit reads its last sample 102 cycles after its
 start, finishes the rebuild and lags after 148 and is done after 265. The
-record of 26 words takes about 52 cycles.
+last word of the record of 26 words is accepted 50 cycles after the first.
 
 Data formats
 ============
@@ -861,8 +861,9 @@ other domain's level 2 cycles after release.
 
 A reset of one domain alone never doubles a window or a record and never
 repeats or invents a command. A dfe reset loses only a window being written,
-which counts DROP_CUT. A core reset loses at most the slot in progress and a
-window whose request a dfe reset has cleared, and counts neither. The
+which counts DROP_CUT. A core reset loses every slot in progress, two when a
+TD-SCDMA slot correlates while the previous one is finished. It also loses a
+window whose request a dfe reset has cleared, and counts none of these. The
 readiness of each port during each reset is given in Channel estimator
 interface, section Resets.
 
@@ -884,11 +885,11 @@ dfe_rst_n alone
 core_rst_n alone
 ----------------
 
-- The slot in progress is abandoned. A record being sent stops without
-  m_axis_tlast, and no word of it is sent after release. If the reset comes
-  before the capture side has seen the slot's acknowledge, the window is
-  still requested and is processed again from the start. Otherwise it is
-  lost, and no counter counts it.
+- Each slot in progress is abandoned. A record being sent stops without
+  m_axis_tlast, and no word of it is sent after release. The window of each
+  is processed again from the start if the reset clears the acknowledge
+  before the capture side's synchronizer has taken it, and lost otherwise.
+  No counter counts a lost window.
 - busy, ack and the pending-slot state clear. A pending START is cancelled.
 - After release the windows still requested are found again and taken oldest
   first by seq. A waiting window whose request an earlier dfe reset has
@@ -902,7 +903,7 @@ axil_rst_n alone
 - The register bank returns to its reset values, which clears the codes,
   ENABLE, IRQ_ENABLE, IRQ_STATUS and the counters. A pending START is
   cancelled.
-- The slot in progress finishes with its own copy of the settings, and its
+- Each slot in progress finishes with its own copy of the settings, and its
   record is sent. Events that occur during the reset are not counted.
 - GRAM and PINV keep their contents.
 

@@ -333,8 +333,9 @@ the reset.
      - DROPS.DROP_CUT. A cut that core_rst_n meets before the core has seen
        it is not counted.
 
-A dropped window frees its bank at once, sets IRQ_STATUS.DROPPED and
-consumes no START. After dfe_rst_n the capture side is outside a window, so
+A dropped window frees its bank at once and consumes no START. It is counted,
+and sets IRQ_STATUS.DROPPED, when the capture side has taken the bank back, as
+Channel estimator specification, section Capture and bank hand-off gives. After dfe_rst_n the capture side is outside a window, so
 the rest of a cut packet is discarded until a beat carries s_axis_tuser.
 
 Result stream

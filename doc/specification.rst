@@ -619,7 +619,9 @@ All eight memories are macros of the PDK behind one wrapper per macro type.
 A_DLY and B_DLY are tied to 1, the BIST ports are tied off, and the bit mask
 comes from the user's mask. Read data is valid in the cycle after the enable
 and is registered at once, with no logic in front, because it arrives late.
-The memories keep their contents through every reset. They are not scanned.
+CAP, GRAM and PINV keep their contents through every reset, as the section
+Resets gives. ACC and OUT hold only the work of slots in progress, which a
+core reset abandons. The memories are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -735,6 +737,9 @@ Core side (core_clk)
   the arrival order.
 - At a slot start or a drop on bank b the core raises ack[b]. It lowers
   ack[b] when the synchronized req[b] is low.
+- A drop counts (DROP_SHORT or DROP_LONG, and IRQ_STATUS.DROPPED) in the
+  cycle in which the core sees the synchronized req[b] low with ack[b] high,
+  2 to 3 dfe_clk cycles and 3 core_clk cycles after the drop is decided.
 - busy[b] falls when the residual unit releases the bank (at once for a
   dropped window) and ack[b] is low.
 - When both banks are found in the same cycle, as after a core reset, the
@@ -815,7 +820,10 @@ allowance.
   a reset of either side cancels a pending START and never repeats it.
 - Core events (record done, drop, stall, slot cycles) are pulses of two
   core_clk cycles, so that the register bank samples each exactly once.
-  Events of one kind are at least two core_clk cycles apart.
+  Events of one kind are at least two core_clk cycles apart. A core reset
+  stops new events but lets a pulse that has begun run its two cycles, and
+  the slot cycle count has no reset, so it holds until the register bank has
+  taken it.
 - Status crosses as levels.
 
 dfe_clk
@@ -856,7 +864,13 @@ own domain. test_mode = 1 bypasses the synchronizers, so each reset pin then
 acts at once, on assertion and on release. A register whose output crosses
 into another domain is reset synchronously by the synchronized reset, on its
 own clock edge, so that a reset of one domain changes it only on an edge that
-timing covers. Synchronizers are reset with their own domain and show the
+timing covers. So is every register behind an address, data, mask or enable
+pin of CAP, GRAM and PINV, such as the capture side's window state and its
+synchronizer of ack and busy, the estimator's and residual unit's addresses
+and the sequencer's memory request. An assertion therefore moves none of
+those pins and raises no enable. It can only take an enable low at once, and
+a host write to GRAM or PINV that a core reset meets completes at that edge
+or does not begin. Synchronizers are reset with their own domain and show the
 other domain's level 2 cycles after release.
 
 A reset of one domain alone never doubles a window or a record and never
@@ -895,7 +909,12 @@ core_rst_n alone
   first by seq. A waiting window whose request an earlier dfe reset has
   cleared is not requested any more, and a core reset before its slot starts
   loses it without a count.
-- The register bank, the counters and every memory keep their contents.
+- A drop is never counted twice. If the reset clears ack
+  before the capture side's synchronizer has taken it, the window is dropped
+  again after release and counted then. If it comes after that and before
+  the core has seen req fall, the drop is not counted.
+- The register bank, the counters, CAP, GRAM and PINV keep their contents. A
+  record whose last word was accepted before the assertion is counted.
 
 axil_rst_n alone
 ----------------

@@ -148,17 +148,6 @@ Open:
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures within 2 ps
   and the same misses.
-- `make reset-sweep-sim` fails on the present RTL at both lane counts, with
-  120 of 3,125 points. A short window whose drop meets core_rst_n before the
-  capture side has taken the acknowledge is counted twice in DROP_SHORT and
-  sets IRQ_STATUS.DROPPED twice (core_rst_n asserted 3.1 to 5.3 core_clk
-  cycles after the window's last beat, 112 points). A record whose last word is
-  taken on an axil_clk edge is not counted in SLOTS_DONE, RECORD_DONE or irq
-  when core_rst_n follows within one core_clk cycle (8 points). The sequencer
-  counts a drop when it decides it, and the reset clears the acknowledge before
-  the capture side sees it, so the window is found and dropped again after the
-  release. The same reset cuts the sequencer's two-cycle event pulses, which
-  loses the record's count. The RTL is not changed in this revision.
 - The timing rounds size cells only. The stage's buffering path is untried on
   this design, since the layout tool's own repair added 687 buffers for a 1 ps
   miss.

@@ -422,3 +422,56 @@ change of stepping B's routed layout on its spare cells that sets the ID to
      - The misses are listed for stepping B1 as for stepping B, and the
        release schedule allows the extra hour.
      - signoff/pending; the release record's run times
+
+Reset assertions near other activity
+====================================
+
+Rows G1 to G3 come from asserting each reset close to other activity, which
+every revision's RTL allowed after release 1.6. The RTL of every revision was
+changed, and every revision was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - dfe_rst_n asserted just before a dfe_clk edge while a window is
+       written into bank 1 and bank 0 waits for the core. The bank and beat
+       count clear at once, so CAP port A's address moves toward bank 0
+       word 0 while the enable falls several gates later, and the waiting
+       window can lose a sample. core_rst_n just before the edge that takes
+       a host write to GRAM or PINV moves the address, data and mask with
+       the enable, so a word that the host did not address can change.
+     - serious
+     - Every register behind an address, data, mask or enable pin of CAP,
+       GRAM and PINV resets on a clock edge. An assertion can then only
+       take an enable low at once.
+     - make reset-memory-pins on the synthesized netlist (CI) and on every
+       final netlist, seen failing on the RTL before the change and on a
+       copy with the capture's window state reset asynchronously
+       (make reset-memory-pins-broken)
+   * - G2
+     - core_rst_n asserted 3 to 5 core_clk cycles after the last beat of a
+       GSM window of 5 beats with OFFSET 20. The drop is counted when it is
+       decided, the reset clears ack before the capture side has taken it,
+       and the window is dropped and counted again after the release.
+     - minor
+     - A drop counts when the core sees the capture side lower the
+       window's request after the drop's ack. A reset before that point
+       counts it once after the release, or not at all.
+     - make reset-sweep-sim, at LANES = 2 and 3, on every RTL (CI)
+   * - G3
+     - core_rst_n asserted within one core_clk cycle after the last word
+       of a record is taken on an axil_clk edge. The reset cuts the
+       two-cycle event pulse before the register bank samples it, so
+       SLOTS_DONE, RECORD_DONE and irq miss the record.
+     - minor
+     - A core reset stops new events but lets a begun pulse run its two
+       cycles, and the slot cycle count holds until it is taken.
+     - the same sweep, across the last word and across the slot cycles
+       event, on both pairings of core_clk and axil_clk

@@ -137,12 +137,68 @@ proc scan_first_stage {inst domain_of} {
       return 1
     }
     set prefix [string range $name 0 [string last . $name]]
-    return [expr {![string equal -length [string length $prefix] $prefix [$driver getName]]}]
+    if {[dict exists $domain_of $driver]} {
+      return [expr {![string equal -length [string length $prefix] $prefix [$driver getName]]}]
+    }
+    # a synchronous reset puts one gate in front of each stage: the stage is a first stage
+    # unless that gate takes a flop of its own synchronizer
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        set flop [$source getInst]
+        if {[$source isOutputSignal] && [dict exists $domain_of $flop] && [scan_sync_flop [$flop getName]]
+            && [string equal -length [string length $prefix] $prefix [$flop getName]]} {
+          return 0
+        }
+      }
+    }
+    return 1
   }
   if {$driver ne "NULL" && [dict exists $domain_of $driver]} {
     return [expr {[dict get $domain_of $driver] ne [dict get $domain_of $inst]}]
   }
   return 0
+}
+
+# the flop behind a first stage: on its Q net, or behind one gate where a synchronous reset
+# sits between the stages
+proc scan_second_stage {first domain_of} {
+  set domain [dict get $domain_of $first]
+  set q_net [[$first findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$q_net getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain_of $load]
+        && [dict get $domain_of $load] eq $domain} {
+      return $load
+    }
+  }
+  if {![scan_sync_flop [$first getName]]} {
+    return "NULL"
+  }
+  foreach iterm [$q_net getITerms] {
+    set gate [$iterm getInst]
+    if {[dict exists $domain_of $gate] || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load_iterm [[$output getNet] getITerms] {
+        set load [$load_iterm getInst]
+        if {[[$load_iterm getMTerm] getName] eq "D" && [dict exists $domain_of $load]
+            && [dict get $domain_of $load] eq $domain && [scan_sync_flop [$load getName]]} {
+          return $load
+        }
+      }
+    }
+  }
+  return "NULL"
 }
 
 proc scan_hilbert {order x y} {
@@ -220,18 +276,7 @@ proc scan_stitch {} {
     }
   }
   dict for {first unused} $first_stages {
-    set q_net [[$first findITerm Q] getNet]
-    set second "NULL"
-    if {$q_net ne "NULL"} {
-      foreach iterm [$q_net getITerms] {
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain_of $load]
-            && [dict get $domain_of $load] eq [dict get $domain_of $first]} {
-          set second $load
-          break
-        }
-      }
-    }
+    set second [scan_second_stage $first $domain_of]
     if {$second eq "NULL"} {
       continue
     }

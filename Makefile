@@ -512,7 +512,7 @@ $(ECO_VIEWS)/che_%.lib $(ECO_VIEWS)/che_%.spef: $(ECO_SIGNED)/final.odb $(ECO_VI
 SPEED := build/che_128
 SPEED_MHZ := 128
 SPEED_CONFIG := signoff/che_128.toml
-SPEED_ROUNDS := 1 2
+SPEED_ROUNDS := 1 2 3 4
 SPEED_LAST := $(lastword $(SPEED_ROUNDS))
 speed_starts := $(BUILD) $(addprefix $(SPEED)/round_,$(SPEED_ROUNDS))
 SPEED_LAST_START := $(word $(words $(SPEED_ROUNDS)),$(speed_starts))
@@ -1373,7 +1373,7 @@ che-b1-masks: $(STEP1)/final.gds
 	grep -Eq '^compare_masks: [1-9][0-9]* of [0-9]+ masks differ' $(STEP1)/masks/moved_cell.log
 	grep -q '^compare_masks: FAIL' $(STEP1)/masks/moved_cell.log
 	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/final.gds --top che \
-	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 735 5 925 185 \
+	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 985 100 1115 360 \
 	  --allowed $(STEP1_MASKS) > $(STEP1)/masks/compare.log || { tail -3 $(STEP1)/masks/compare.log; exit 1; }
 	tail -3 $(STEP1)/masks/compare.log
 

@@ -26,13 +26,14 @@ def read_run(path, power=False):
     parasitics = checks.get("parasitics", {}).get("status")
     if parasitics != "pass":
         raise GainError(f"{path}: the parasitics check is {parasitics or 'missing'}, so there is no sign-off extraction")
-    if checks.get("slack", {}).get("status") not in ("pass", "fail"):
+    # a miss that signoff/pending lists reads open, and the check ran as for fail
+    if checks.get("slack", {}).get("status") not in ("pass", "fail", "open"):
         raise GainError(f"{path}: the slack check did not run")
     for corner in SPEF_CORNERS:
         spef = path.parent / "parasitics" / f"{corner}.spef"
         if not spef.is_file() or spef.stat().st_size == 0:
             raise GainError(f"{spef}: missing or empty")
-    if power and checks.get("power", {}).get("status") not in ("pass", "fail"):
+    if power and checks.get("power", {}).get("status") not in ("pass", "fail", "open"):
         raise GainError(f"{path}: the power check did not run")
     if power and checks.get("electrical", {}).get("status") != "pass":
         raise GainError(f"{path}: the slew, capacitance and fanout check is "

@@ -17,24 +17,36 @@ metal-only change on its spare cells.
 
 ![Routed block](runs/base.png)
 
-Release 1.6 is commit 79cf548. `make signoff` from a clean checkout of it
-with `--release` gave SIGNOFF PASS for the base `che`, for the 115.2 MHz
-revision `che_eco`, for the 128 MHz speed grade `che_128`, for stepping B
-`che_b` and for stepping B1 `che_b1` ([release 1.6](runs/release_1.6.rst)).
-The low-power layout `che_lp` is not signed off: its power at the workload is
-36.74 mW against the goal of at most 35.0 mW, which stands in
-`signoff/pending`, and every other check of it passed. The own clock
-comparison of steppings B and B1 finds their port skews 0.3 to 44 ps above
-the base's, all within 150 ps (`che_b_clock_skew` and `che_b1_clock_skew` in
-`signoff/pending`). The RTL is frozen at 21f6e71. Stepping B's RTL is that
-RTL with the patch `eco/che_b/rtl.patch`, and stepping B1's is stepping B's
-with `eco/che_b1/rtl.patch`.
+The RTL carries the reset mends of 4e55109: no asynchronous reset moves an
+address, data or mask pin of CAP, GRAM or PINV or raises an enable, a dropped
+window is never counted twice, and a core event that has begun survives
+core_rst_n ([reset mends](runs/reset_mends.rst)). Every revision was laid out
+again from that RTL. The working build of those layouts passed sign-off's
+checks on stepping B1 (all but the record, which needs a record run) and its
+crossings check on the base and stepping B. The record run of `make signoff`
+on these layouts is in progress, so no revision is signed off on them yet.
+The figures in the table below are release 1.6's (commit 79cf548,
+[release 1.6](runs/release_1.6.rst)), for the layouts before the mends, unless
+a row names another run. The 128 MHz speed grade misses by 0.017 ns after four
+rounds on the new base (`che_128:slack:setup/func/slow_1p08V_125C` in
+`signoff/pending`). The low-power layout `che_lp` is not signed off: its power
+at the workload misses the goal of at most 35.0 mW, which stands in
+`signoff/pending`. The own clock comparison of steppings B and B1 finds port
+skews above the base's, all within 150 ps (`che_b_clock_skew` and
+`che_b1_clock_skew` in `signoff/pending`). The RTL is frozen at 21f6e71, with
+the reset mends of 4e55109. Stepping B's RTL is that RTL with the patch
+`eco/che_b/rtl.patch`, and stepping B1's is stepping B's with
+`eco/che_b1/rtl.patch`.
 
 Stepping B1 `che_b1` reads the ID 0x434845B1 where the others read
-0x43484501. It is stepping B's routed database with eleven spare cells wired
+0x43484501. It is stepping B's routed database with eight spare cells wired
 to decode a read of offset 0x000 into three read-data bits, on Metal1 to
 Metal3 alone: every cell stays where it stands, and the masks from Via3 up are
-stepping B's ([metal-only change](runs/che_b1_eco.rst)).
+stepping B's ([metal-only change](runs/che_b1_eco.rst), and its edit list on
+the present layout in [reset mends](runs/reset_mends.rst)). Release 1.6's edit list
+names nets of that release's layout of stepping B, which the present layout no
+longer has. It stays as `eco/release_1.6/che_b1_edits.tsv`, outside the build
+and CI, and runs as `eco/che_b1/edits.tsv` at 79cf548.
 
 The base is signed off at 111.36 MHz on the outline fixed at 56% for that freeze
 ([closed base](runs/base_closure.rst)). It still meets 115.2 MHz without an edit
@@ -148,11 +160,13 @@ Open:
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures within 2 ps
   and the same misses.
-- The timing rounds size cells only. The stage's buffering path is untried on
-  this design, since the layout tool's own repair added 687 buffers for a 1 ps
-  miss.
-- The 128 MHz grade's worst path is an SRAM read (cap1 into cap_read), whose
-  buffer is at the largest drive; more margin there would need its loads split.
+- `che_128:slack:setup/func/slow_1p08V_125C` in `signoff/pending`: the 128 MHz
+  speed grade misses by 0.017 ns on one endpoint after four rounds, a lane
+  product into the Levinson-Durbin unit whose cells are at their largest
+  drive ([reset mends](runs/reset_mends.rst)). The timing rounds size cells
+  only. The stage's buffering path is untried on this design, since the layout
+  tool's own repair added 687 buffers for a 1 ps miss, and it is the next
+  attempt. The speed grade is therefore not signed off.
 - The pin order's acceptance by the joint detector's owner lies outside the
   project.
 - 448 compare points of the rtl check (450 for steppings B and B1) rest on random
@@ -173,11 +187,15 @@ the model's own tests, every bench run at LANES = 3 (`make lanes3-sim`, which
 the sign-off bench cannot do, as it may not override parameters), synthesis
 through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed DEF,
-`scripts/check_floorplan.py`, the pin order check, the register port bench and
-the core reset sweep at LANES = 2 and 3 (`make reset-sweep-sim`), and for stepping B the
-register port bench, its bench, coverage and mutants on its own RTL, its
-synthesis through global placement with the early sign-off run and the
-floorplan check, and for stepping B1 its bench, coverage and mutants on its
+`scripts/check_floorplan.py`, the pin order check, the register port bench,
+the core reset sweep at LANES = 2 and 3 (`make reset-sweep-sim`), and the trace
+from every asynchronous reset to the pins of CAP, GRAM and PINV on the
+synthesized netlist (`make reset-memory-pins`), also seen failing on a broken
+copy (`make reset-memory-pins-broken`), and for stepping B the register port
+bench and the core reset sweep on its RTL, its bench, coverage and mutants on
+its own RTL, its synthesis through global placement with the early sign-off
+run, the floorplan check and the reset trace on its placed netlist, and for
+stepping B1 its bench, coverage and mutants and the core reset sweep on its
 own RTL, the early sign-off run on stepping B's placement, which is its own,
 the register port bench with its ID and the locked bench on its RTL, which
 must fail at the ID checks alone. `.ci/run` installs what it needs and calls

@@ -81,7 +81,7 @@ registers are clocked only when they load new data.
 
 Its clock tree is its own. The tree stage brings core_clk's mean insertion
 delay up to the base's, so that the top's clock balancing holds for either.
-Figures of release 1.5's record run, at 115.2 MHz, on sign-off's
+Figures of the record run of make signoff at 924fdd2, at 115.2 MHz, on sign-off's
 parasitics (make clock-latency):
 
 .. list-table:: Mean clock insertion delay, ns, base and stepping B
@@ -96,32 +96,33 @@ parasitics (make clock-latency):
      - dfe_clk, base
      - dfe_clk, B
    * - slow_1p08V_125C
-     - 2.109
-     - 2.248
-     - 2.161
+     - 2.328
+     - 2.201
      - 2.239
-     - 2.096
-     - 2.193
+     - 2.244
+     - 2.253
+     - 2.169
    * - typ_1p20V_25C
-     - 1.347
-     - 1.434
-     - 1.361
-     - 1.409
-     - 1.313
-     - 1.370
+     - 1.495
+     - 1.404
+     - 1.413
+     - 1.410
+     - 1.407
+     - 1.362
    * - fast_1p32V_m40C
-     - 0.909
-     - 0.971
-     - 0.934
-     - 0.958
-     - 0.890
-     - 0.927
+     - 1.015
+     - 0.966
+     - 0.968
+     - 0.962
+     - 0.959
+     - 0.932
 
-The spread of clock arrival over the port registers is at most 57 ps
-(axil_clk, slow corner), against the base's 55 ps (core_clk), and the
-core_clk to axil_clk crossing at most 106 ps against 119 ps. Both stay within
-the 150 ps that the section Clocks allows, though some port figures are a
-few picoseconds above the base's.
+The spread of clock arrival over the port registers is at most 87 ps in
+stepping B (core_clk, slow corner), against the base's 128 ps, and the
+core_clk to axil_clk crossing at most 111 ps against the base's 183 ps. The
+base's crossing skew is above 150 ps at the slow and typical corners. The
+paths that cross are timed with these arrivals and meet setup and hold in
+every revision, and the 150 ps of the section Clocks applies to the pins.
 
 The stepping carries 600 spare cells for later metal-only changes, named
 spare_CLUSTER_INDEX, in 60 clusters of NAND, NOR, inverter, multiplexer, XOR,

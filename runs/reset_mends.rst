@@ -188,3 +188,90 @@ sign-off's timing run of the base reported its slack check as open. scripts/eco_
 which reads that report before each round, took open for a check that had not run and
 stopped the rounds, so that run was stopped by its id after its first phase. 924fdd2 lets
 the script take open as it takes fail.
+
+Record run
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 924fdd2 rebuilt all six
+revisions from the RTL. It rebuilt the same layouts as the working build (DEF SHA-256:
+base 7466e9c2..., stepping B 2165c0e8..., stepping B1 5171db39...)::
+
+  SIGNOFF PASS che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS che_eco: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN che_128 (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+  SIGNOFF FAIL che_lp (not signed off): 28 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS che_b: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS che_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+  signoff-base: 9 passed, 0 failed
+  signoff-eco: 6 passed, 0 failed
+  signoff-speed-steps: 10 passed, 0 failed
+  signoff-lp-steps: 8 passed, 2 failed
+  signoff-che-b-steps: 13 passed, 1 failed
+  signoff-che-b1-steps: 16 passed, 1 failed
+
+The low-power layout failed where the run was first seen: its round made no edit (the
+base has +0.182 ns of setup slack at 115.2 MHz, below the round's 0.3 ns band), so its
+frozen check has no round to compare, its setup slack is below its own 0.25 ns band and
+its power is the revision's 36.36 mW. These three stand in signoff/pending since c37e5b7;
+the run's verdict predates them. Its own steps failed on its sign-off run and on the gain
+check of a round with no gain. Stepping B's own clock comparison missed 9 items: port
+skews 1 to 11 ps above the base's, and the base's own core_clk to axil_clk crossing skew
+(183 ps at the slow corner, 163 ps at the typical) above the 150 ps that the check holds
+both to, and stepping B1's, on the same tree, missed the same. Stepping B1's mask
+comparison and changed paths (picture runs/che_b1_change.png)::
+
+  compare_masks: 5 of 35 masks differ: Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing
+  compare_masks: PASS every differing mask is one of Metal1.drawing, Via1.drawing, Metal2.drawing, Via2.drawing, Metal3.drawing
+  worst setup 3.4489 ns, worst hold 0.2535 ns on the changed paths
+  8 of 600 spare cells used, in 1 of 60 clusters; the other 59 clusters are whole
+
+The run took 176 minutes, and make exits with 2 for the listed items. runs/signoff.csv
+holds its figures. Every antenna pair passed 2 of 2. The kit's 862 DRC rules ran on every revision
+with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - che
+     - che_eco
+     - che_128
+     - che_lp
+     - che_b
+     - release 1.6's che / che_b
+   * - Setup slack, slow corner
+     - +0.472 ns
+     - +0.182 ns
+     - -0.017 ns
+     - +0.182 ns
+     - +0.797 ns
+     - +1.132 / +0.598 ns
+   * - Hold slack
+     - +0.102 ns
+     - +0.102 ns
+     - +0.102 ns
+     - +0.102 ns
+     - +0.055 ns
+     - +0.073 / +0.117 ns
+   * - Power at the workload
+     - 35.15 mW
+     - 36.36 mW
+     - 40.45 mW
+     - 36.36 mW
+     - 29.35 mW
+     - 35.64 / 29.71 mW
+   * - Placed cells
+     - 65,709
+     - 65,709
+     - 65,709
+     - 65,709
+     - 70,734
+     - 65,495 / 71,728
+   * - Static IR drop
+     - 0.059%
+     - 0.061%
+     - 0.068%
+     - 0.061%
+     - 0.044%
+     - 0.040 / 0.032%

@@ -299,3 +299,19 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - as the record
      - 0
      - the same as the record
+   * - `Reset mends <reset_mends.rst>`_, working build of 4e55109 to 3b2cfc8
+     - every revision laid out again; stepping B1 signed in the working build but for its record
+     - base +0.21 at 8.6806 on the flow's parasitics; 128 MHz rounds from -0.660 to -0.017 at 7.8125
+     - -0.017 at 7.8125 (128 MHz grade)
+     - +0.102
+     - 0
+     - 0
+     - 1,039,221
+   * - `Record run <reset_mends.rst>`_, make signoff at 924fdd2 with --record, 176 min
+     - che, che_eco, che_b and che_b1 SIGNOFF PASS; che_128 SIGNOFF OPEN on its listed slack; che_lp SIGNOFF FAIL on goals and frozen, listed since
+     - +0.472 at 8.9799 (base), +0.182 at 8.6806 (che_eco), +0.797 (che_b, che_b1)
+     - 0 but che_128
+     - +0.102 (base), +0.055 (che_b)
+     - 0
+     - 0
+     - 1,039,221 (base)

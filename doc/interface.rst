@@ -594,7 +594,7 @@ STATUS is sampled from the core_clk domain and can be one axil_clk cycle
 old. The counters, RECORD_DONE and DROPPED take their events from the
 core_clk domain. An event reaches them at the first axil_clk rising edge
 after the core_clk edge at which it occurs (for RECORD_DONE, the edge that
-takes the last word), and irq follows one axil_clk cycle later.
+takes the last word).
 
 irq is a register that is 1 when some bit is 1 in both IRQ_STATUS and
 IRQ_ENABLE. It follows a change of either register one axil_clk cycle

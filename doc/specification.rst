@@ -864,10 +864,11 @@ own domain. test_mode = 1 bypasses the synchronizers, so each reset pin then
 acts at once, on assertion and on release. A register whose output crosses
 into another domain is reset synchronously by the synchronized reset, on its
 own clock edge, so that a reset of one domain changes it only on an edge that
-timing covers. So is every register behind an address, data, mask or enable
-pin of CAP, GRAM and PINV, such as the capture side's window state and its
-synchronizer of ack and busy, the estimator's and residual unit's addresses
-and the sequencer's memory request. An assertion therefore moves none of
+timing covers. So is every register behind an address, data or mask pin of
+CAP, GRAM and PINV, and every register that can raise one of their enables,
+such as the capture side's window state and its synchronizer of ack and busy,
+the estimator's and residual unit's addresses and the sequencer's memory
+request. An assertion therefore moves none of
 those pins and raises no enable. It can only take an enable low at once, and
 a host write to GRAM or PINV that a core reset meets completes at that edge
 or does not begin. Synchronizers are reset with their own domain and show the

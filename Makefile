@@ -966,7 +966,8 @@ axil-port-sim:
 	$(call simulate,$(AXIL_DIR)/port.$(SEED).log,axil_port_tb,$(CELL_MODELS) $(AXIL_RTL) tests/axil/axil_port_tb.sv,$(AXIL_DIR)/expected_id.args)
 
 # core_rst_n swept across a short window's hand-off, a record's last word and the slot cycles event,
-# at both lane counts; both runs report before either fails
+# and two dropped windows counted at every dfe_clk phase, at both lane counts; both runs report
+# before either fails
 RESET_RTL ?= $(DESIGN_FILES)
 RESET_DIR ?= build/resets
 

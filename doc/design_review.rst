@@ -427,8 +427,9 @@ Reset assertions near other activity
 ====================================
 
 Rows G1 to G3 come from asserting each reset close to other activity, which
-every revision's RTL allowed after release 1.6. The RTL of every revision was
-changed, and every revision was laid out again.
+every revision's RTL allowed after release 1.6. Row G4 is a fault of G2's
+fix, seen with two windows dropped together. The RTL of every revision was
+changed for each, and every revision was laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +476,16 @@ changed, and every revision was laid out again.
        cycles, and the slot cycle count holds until it is taken.
      - the same sweep, across the last word and across the slot cycles
        event, on both pairings of core_clk and axil_clk
+   * - G4
+     - Two GSM windows of 5 beats wait with ENABLE 0, and ENABLE or START
+       is then written. The two drops are decided two cycles apart, but the
+       capture side can take both acks at one dfe_clk edge, so the core sees
+       both requests fall in one cycle and DROP_SHORT rises by 1 (at about
+       two thirds of the dfe_clk phases). Two windows of 260 beats do the
+       same to DROP_LONG.
+     - minor
+     - The core decides no drop while an earlier drop waits for its
+       request to fall, so two drops count at least two cycles apart.
+     - the same sweep, with both windows of each kind dropped on ENABLE
+       and on START at 32 dfe_clk phases, on both pairings of core_clk and
+       axil_clk

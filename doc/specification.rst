@@ -740,6 +740,8 @@ Core side (core_clk)
 - A drop counts (DROP_SHORT or DROP_LONG, and IRQ_STATUS.DROPPED) in the
   cycle in which the core sees the synchronized req[b] low with ack[b] high,
   2 to 3 dfe_clk cycles and 3 core_clk cycles after the drop is decided.
+  The core decides no further drop until then, so two drops count at least
+  two core_clk cycles apart, whichever bank holds them.
 - busy[b] falls when the residual unit releases the bank (at once for a
   dropped window) and ack[b] is low.
 - When both banks are found in the same cycle, as after a core reset, the

@@ -99,6 +99,7 @@ module che_sequencer (
   logic [1:0]        drop_long_held;
   logic [1:0]        drop_short_held;
   logic [1:0]        handed_back;
+  logic              drop_waiting;
   logic              slot_go;
   logic              est_stage;
   logic              cap_held;
@@ -201,7 +202,11 @@ module che_sequencer (
   assign too_short = {1'b0, candidate_len} < needed_len;
 
   assign start_wanted = start_req & start_armed & ~start_ack;
-  assign decide = (ctrl_enable | start_wanted) & (|pending) & ~est_stage & ~fit_start & ~cap_held & ~drop_hold;
+  // a drop waits until the one before it is handed back, so that two drop events never
+  // fall in neighbouring cycles
+  assign drop_waiting = |(drop_long_held | drop_short_held);
+  assign decide = (ctrl_enable | start_wanted) & (|pending) & ~est_stage & ~fit_start & ~cap_held & ~drop_hold
+                  & ~(drop_waiting & (too_long | too_short));
   assign drop_long = decide & too_long;
   assign drop_short = decide & ~too_long & too_short;
   assign slot_go = decide & ~too_long & ~too_short;

@@ -22,6 +22,7 @@ module reset_sweep_tb;
 
   // register map
   localparam logic [12:0] ADDR_CTRL = 13'h004;
+  localparam logic [12:0] ADDR_CMD = 13'h008;
   localparam logic [12:0] ADDR_CONFIG = 13'h00C;
   localparam logic [12:0] ADDR_THRESHOLD = 13'h010;
   localparam logic [12:0] ADDR_STATUS = 13'h014;
@@ -33,6 +34,8 @@ module reset_sweep_tb;
   localparam logic [12:0] ADDR_SLOT_CYCLES = 13'h02C;
   localparam logic [12:0] ADDR_PINV = 13'h1000;
   localparam logic [31:0] STATUS_IDLE = 32'h08;
+  localparam logic [31:0] STATUS_START_PENDING = 32'h04;
+  localparam logic [31:0] STATUS_BOTH_HELD = 32'h38;
   localparam logic [31:0] IRQ_RECORD_DONE = 32'h1;
   localparam logic [31:0] IRQ_DROPPED = 32'h2;
 
@@ -42,6 +45,11 @@ module reset_sweep_tb;
   localparam real DROP_FROM = 1.0;
   localparam real DROP_TO = 24.0;
   localparam int DROP_PHASES = 8;
+
+  // two windows dropped in turn
+  localparam int LONG_BEATS = 260;
+  localparam int PAIR_PHASES = 32;
+  localparam int HELD_EDGES = 40;
 
   // no drop is decided before the fourth core_clk edge after T, because req passes two synchronizer
   // stages and the length is copied before the check
@@ -615,6 +623,111 @@ module reset_sweep_tb;
              signed_cycles("T", first_offset), STEPS, row);
   endtask
 
+  // two windows dropped in turn
+  logic [63:0] long_beats [$];
+
+  // the write's first axil_clk edge is a fixed core_clk edge after R, late enough for both windows
+  // at every dfe_clk phase, so the phase alone moves the two hand-backs against core_clk
+  function automatic longint trigger_edges(input int beats);
+    longint edges = longint'($ceil((WINDOW_DFE_CYCLES + 2 * beats + 1.0) * DFE_PERIOD_NS / CORE_PERIOD_NS)) + HELD_EDGES;
+    return edges + edges % 2;
+  endfunction
+
+  task automatic pair_point(input int kind, input int trigger, input int pairing, input real phase,
+                            output logic [31:0] held_status, output logic [31:0] held_drops,
+                            output registers_t values);
+    real last_ns;
+    real trigger_ns;
+    start_point(1'b1, pairing, phase);
+    write_register(ADDR_CONFIG, DROP_CONFIG);
+    write_register(ADDR_IRQ_ENABLE, IRQ_RECORD_DONE | IRQ_DROPPED);
+    write_register(ADDR_CTRL, 32'h0);
+    wait_window_start();
+    for (int k = 0; k < 2; k++) begin
+      send_window(kind == 0 ? drop_beats : long_beats, last_ns);
+    end
+
+    repeat (10) @(posedge core_clk);
+    read_register(ADDR_DROPS, held_drops);
+    read_register(ADDR_STATUS, held_status);
+    trigger_ns = edge_ns(align_edge + trigger_edges(kind == 0 ? DROP_BEATS : LONG_BEATS)) - CORE_PERIOD_NS / 2.0;
+    if ($realtime > trigger_ns) begin
+      miss($sformatf("windows and reads ran %.1f ns past the trigger write", $realtime - trigger_ns));
+    end
+    wait_until(trigger_ns);
+    write_register(trigger == 0 ? ADDR_CTRL : ADDR_CMD, 32'h1);
+
+    // room for two hand-backs in turn, because a drop can wait for the one before it
+    wait_until($realtime + (2.0 * SETTLED_AFTER + SETTLE_CYCLES) * CORE_PERIOD_NS);
+    read_registers(values);
+  endtask
+
+  function automatic void check_pair(input int kind, input int trigger, input logic [31:0] held_status,
+                                     input logic [31:0] held_drops, input registers_t values, input int settings);
+    string counter = kind == 0 ? "DROP_SHORT" : "DROP_LONG";
+    string other = kind == 0 ? "DROP_LONG" : "DROP_SHORT";
+    logic [7:0] rise = kind == 0 ? values.drops[7:0] - held_drops[7:0] : values.drops[15:8] - held_drops[15:8];
+    logic [7:0] other_rise = kind == 0 ? values.drops[15:8] - held_drops[15:8] : values.drops[7:0] - held_drops[7:0];
+
+    if (held_status !== STATUS_BOTH_HELD) begin
+      miss($sformatf("STATUS %02h before the write, expected %02h with both banks held", held_status,
+                     STATUS_BOTH_HELD));
+    end
+    expect_value("DROPS before the write", held_drops, 0);
+    expect_value({counter, " rise"}, rise, 2);
+    expect_value({other, " rise"}, other_rise, 0);
+    expect_value("DROP_CUT", values.drops[23:16], 0);
+    if (settings != 2) begin
+      miss($sformatf("IRQ_STATUS.DROPPED set %0d times for two drops", settings));
+    end
+    expect_value("IRQ_STATUS.DROPPED", values.irq_status[1], 1);
+    expect_value("irq", values.irq, 1);
+    expect_value("SLOTS_DONE", values.slots_done, 0);
+    expect_value("STALLS", values.stalls, 0);
+    expect_value("SLOT_CYCLES", values.slot_cycles, 0);
+    expect_value("IRQ_STATUS.RECORD_DONE", values.irq_status[0], 0);
+    expect_value("IRQ_STATUS.START_IGNORED", values.irq_status[2], 0);
+    if (words_taken > 0) begin
+      miss($sformatf("%0d words sent on m_axis", words_taken));
+    end
+
+    // a dropped window consumes no START, so the request is still pending at the end
+    if (values.status !== (trigger == 0 ? STATUS_IDLE : STATUS_IDLE | STATUS_START_PENDING)) begin
+      miss($sformatf("STATUS %02h at the end, expected %02h", values.status,
+                     trigger == 0 ? STATUS_IDLE : STATUS_IDLE | STATUS_START_PENDING));
+    end
+  endfunction
+
+  task automatic pair_sweep(input int kind, input int trigger, input int pairing);
+    registers_t values;
+    logic [31:0] held_status;
+    logic [31:0] held_drops;
+    logic [7:0] rise;
+    real phase;
+    string label;
+    string row = "";
+    int clean = 0;
+
+    label = $sformatf("two %s windows dropped on a %s write, axil_clk rising with R%s",
+                      kind == 0 ? "short" : "long", trigger == 0 ? "CTRL.ENABLE" : "CMD.START",
+                      pairing == 0 ? "" : "+1");
+    for (int step = 0; step < PAIR_PHASES; step++) begin
+      phase = (step + 0.5) / PAIR_PHASES * DFE_PERIOD_NS / CORE_PERIOD_NS;
+      point_name = $sformatf("%s, dfe_clk %.3f cycles after R", label, phase);
+      pair_point(kind, trigger, pairing, phase, held_status, held_drops, values);
+      check_pair(kind, trigger, held_status, held_drops, values, dropped_settings);
+      rise = kind == 0 ? values.drops[7:0] - held_drops[7:0] : values.drops[15:8] - held_drops[15:8];
+      if (step > 0 && step % 8 == 0) begin
+        row = {row, " "};
+      end
+      row = {row, rise > 9 ? "+" : $sformatf("%0d", rise)};
+      clean += close_point();
+    end
+    $display("%s: %0d of %0d points passed, %s from dfe_clk at R+%.3f cycles in steps of 1/%0d dfe_clk cycle: %s",
+             label, clean, PAIR_PHASES, kind == 0 ? "DROP_SHORT" : "DROP_LONG",
+             0.5 / PAIR_PHASES * DFE_PERIOD_NS / CORE_PERIOD_NS, PAIR_PHASES, row);
+  endtask
+
   // GSM record sweep
   logic [63:0] case_words [CASE_LINES];
   logic [63:0] common_words [COMMON_LINES];
@@ -866,6 +979,9 @@ module reset_sweep_tb;
     for (int k = 0; k < DROP_BEATS; k++) begin
       drop_beats.push_back({$urandom, $urandom});
     end
+    for (int k = 0; k < LONG_BEATS; k++) begin
+      long_beats.push_back({$urandom, $urandom});
+    end
 
     // PINV, which no reset clears, and the slot's settings, which core resets keep
     start_point(1'b1, 0, RECORD_PHASE);
@@ -907,6 +1023,15 @@ module reset_sweep_tb;
     for (int phase = 0; phase < DROP_PHASES; phase++) begin
       for (int pairing = 0; pairing < 2; pairing++) begin
         drop_sweep(pairing, (phase + 0.5) / DROP_PHASES);
+      end
+    end
+
+    // two short and two long windows dropped in turn, on either trigger, across a dfe_clk cycle
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int trigger = 0; trigger < 2; trigger++) begin
+        for (int pairing = 0; pairing < 2; pairing++) begin
+          pair_sweep(kind, trigger, pairing);
+        end
       end
     end
 

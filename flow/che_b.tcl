@@ -17,7 +17,7 @@ set spare_cluster_count 60
 
 # the base's mean core_clk arrival over all its sinks at the slow corner after its clock
 # tree stage, on placement parasitics; a tree built anew without it comes 0.32 ns earlier
-set insertion_targets {core_clk 2.066}
+set insertion_targets {core_clk 2.098}
 
 # sign-off read 8 ps of hold missing into an OUT write data pin after a 0.15 ns margin,
 # where the write data registers now sit behind a gate of their own

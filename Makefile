@@ -512,7 +512,7 @@ $(ECO_VIEWS)/che_%.lib $(ECO_VIEWS)/che_%.spef: $(ECO_SIGNED)/final.odb $(ECO_VI
 SPEED := build/che_128
 SPEED_MHZ := 128
 SPEED_CONFIG := signoff/che_128.toml
-SPEED_ROUNDS := 1 2 3 4
+SPEED_ROUNDS := 1 2
 SPEED_LAST := $(lastword $(SPEED_ROUNDS))
 speed_starts := $(BUILD) $(addprefix $(SPEED)/round_,$(SPEED_ROUNDS))
 SPEED_LAST_START := $(word $(words $(SPEED_ROUNDS)),$(speed_starts))

@@ -1374,7 +1374,7 @@ che-b1-masks: $(STEP1)/final.gds
 	grep -Eq '^compare_masks: [1-9][0-9]* of [0-9]+ masks differ' $(STEP1)/masks/moved_cell.log
 	grep -q '^compare_masks: FAIL' $(STEP1)/masks/moved_cell.log
 	$(PYTHON_EXE) scripts/compare_masks.py --before $(STEP)/final.gds --after $(STEP1)/final.gds --top che \
-	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 985 100 1115 360 \
+	  --lyp $(KIT_LAYERS) --rst $(STEP1)/masks/masks.rst --picture $(STEP1)/masks/change.png --window 735 0 1115 200 \
 	  --allowed $(STEP1_MASKS) > $(STEP1)/masks/compare.log || { tail -3 $(STEP1)/masks/compare.log; exit 1; }
 	tail -3 $(STEP1)/masks/compare.log
 

@@ -126,9 +126,11 @@ def compare_liberty(base_paths, stepping_paths, corners, tolerance, rows):
                     rows.append((corner, name, clock, "-", "-", "-", f"{tolerance:.4f}", "MISSING"))
                     continue
                 (base_index, base_values), (stepping_index, stepping_values) = base_tables[key], stepping_tables[key]
-                # the last slew is the pin's own limit, which may move in its last digits
+                # the last slew is the pin's own limit, which follows the root cell's and may move by
+                # a thousandth of itself
                 if (len(base_index) != len(stepping_index) or len(base_values) != len(stepping_values)
-                        or any(abs(b - s) > 0.001 for b, s in zip(base_index, stepping_index))):
+                        or any(abs(b - s) > 0.001 for b, s in zip(base_index[:-1], stepping_index[:-1]))
+                        or abs(base_index[-1] - stepping_index[-1]) > 0.001 * max(abs(base_index[-1]), 1.0)):
                     misses.append(f"{corner} {name} {clock}: the models use different slews")
                     rows.append((corner, name, clock, "-", "-", "-", f"{tolerance:.4f}", "SLEWS"))
                     continue

@@ -81,7 +81,7 @@ registers are clocked only when they load new data.
 
 Its clock tree is its own. The tree stage brings core_clk's mean insertion
 delay up to the base's, so that the top's clock balancing holds for either.
-Figures of the record run of make signoff at 924fdd2, at 115.2 MHz, on sign-off's
+Figures of the record run of make signoff at 702369d, at 115.2 MHz, on sign-off's
 parasitics (make clock-latency):
 
 .. list-table:: Mean clock insertion delay, ns, base and stepping B
@@ -96,31 +96,30 @@ parasitics (make clock-latency):
      - dfe_clk, base
      - dfe_clk, B
    * - slow_1p08V_125C
-     - 2.328
-     - 2.201
-     - 2.239
-     - 2.244
-     - 2.253
+     - 2.135
+     - 2.164
+     - 2.120
+     - 2.129
      - 2.169
+     - 2.052
    * - typ_1p20V_25C
-     - 1.495
-     - 1.404
-     - 1.413
-     - 1.410
-     - 1.407
-     - 1.362
+     - 1.347
+     - 1.381
+     - 1.344
+     - 1.348
+     - 1.355
+     - 1.287
    * - fast_1p32V_m40C
-     - 1.015
-     - 0.966
-     - 0.968
-     - 0.962
-     - 0.959
-     - 0.932
+     - 0.886
+     - 0.945
+     - 0.925
+     - 0.922
+     - 0.916
+     - 0.879
 
-The spread of clock arrival over the port registers is at most 87 ps in
-stepping B (core_clk, slow corner), against the base's 128 ps, and the
-core_clk to axil_clk crossing at most 111 ps against the base's 183 ps. The
-base's crossing skew is above 150 ps at the slow and typical corners. The
+The spread of clock arrival over the port registers is at most 100 ps in
+stepping B (core_clk, slow corner), against the base's 44 ps, and the
+core_clk to axil_clk crossing at most 87 ps against the base's 75 ps. The
 paths that cross are timed with these arrivals and meet setup and hold in
 every revision, and the 150 ps of the section Clocks applies to the pins.
 

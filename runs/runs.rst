@@ -315,3 +315,19 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,039,221 (base)
+   * - `Drop counting mend <drop_count.rst>`_, working build of fdac857 to 702369d
+     - every revision laid out again; 128 MHz rounds from -0.057 to +0.052 at 7.8125; setup margin trials at 0.3, 0.6 and 1.0 ns not taken
+     - base +0.785 at 8.6806 on sign-off's parasitics; +0.052 at 7.8125 (128 MHz grade)
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1,041,161
+   * - `Record run <drop_count.rst>`_, make signoff at 702369d with --record, 199 min
+     - che, che_eco, che_128, che_b and che_b1 SIGNOFF PASS; che_lp SIGNOFF OPEN on its listed power goal
+     - +1.076 at 8.9799 (base), +0.785 at 8.6806 (che_eco), +0.052 at 7.8125 (che_128), +0.280 (che_lp), +0.845 (che_b, che_b1)
+     - 0
+     - +0.065 (base), +0.153 (che_b)
+     - 0
+     - 0
+     - 1,041,161 (base)

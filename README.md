@@ -20,56 +20,60 @@ metal-only change on its spare cells.
 The RTL carries the reset mends of 4e55109: no asynchronous reset moves an
 address, data or mask pin of CAP, GRAM or PINV or raises an enable, a dropped
 window is never counted twice, and a core event that has begun survives
-core_rst_n ([reset mends](runs/reset_mends.rst)). Every revision was laid out
-again from that RTL. `make signoff` with `--record` from a clean checkout of
-924fdd2 gave SIGNOFF PASS for the base `che`, the 115.2 MHz revision
-`che_eco`, stepping B `che_b` and stepping B1 `che_b1`
-([record run](runs/reset_mends.rst)). The release run with `--release` on
-these layouts has not been made. Two revisions are not signed off. The 128 MHz
-speed grade `che_128` misses by 0.017 ns on one endpoint after four rounds on
-the new base. The low-power layout `che_lp` is the base's layout, because the
-new base has +0.18 ns of setup slack at 115.2 MHz, below its power round's
-band, so its power (36.36 mW against at most 35.0 mW), its own setup band and
-its frozen check miss. Each miss stands in `signoff/pending` with its cause.
-The own clock comparison of steppings B and B1 finds some port skews a few
-picoseconds above the base's (`che_b_clock_skew` and `che_b1_clock_skew`). The
-RTL is frozen at 21f6e71, with the reset mends of 4e55109. Stepping B's RTL is
-that RTL with the patch `eco/che_b/rtl.patch`, and stepping B1's is stepping
-B's with `eco/che_b1/rtl.patch`.
+core_rst_n ([reset mends](runs/reset_mends.rst)). It also carries the mend of
+fdac857: a drop waits for the hand-back of the drop before it, so two windows
+dropped together count twice ([drop counting](runs/drop_count.rst)). Every
+revision was laid out again from that RTL. `make signoff` with `--record` from
+a clean checkout of 702369d gave SIGNOFF PASS for the base `che`, the 115.2 MHz
+revision `che_eco`, the 128 MHz speed grade `che_128`, stepping B `che_b` and
+stepping B1 `che_b1` ([record run](runs/drop_count.rst)). The low-power layout
+`che_lp` meets everything but its power goal, 36.61 mW against at most
+35.0 mW, which stands in `signoff/pending` with its cause, so it is not signed
+off. The own clock comparison of steppings B and B1 finds port and crossing
+skews above the base's and core_clk's tree paths in the timing models apart
+from the base's (`che_b_clock_skew` and `che_b1_clock_skew`). The release run
+with `--release` on these layouts has not been made. The RTL is frozen at
+21f6e71, with the mends of 4e55109 and fdac857. Stepping B's RTL is that RTL
+with the patch `eco/che_b/rtl.patch`, and stepping B1's is stepping B's with
+`eco/che_b1/rtl.patch`.
 
 Stepping B1 `che_b1` reads the ID 0x434845B1 where the others read
-0x43484501. It is stepping B's routed database with eight spare cells wired
-to decode a read of offset 0x000 into three read-data bits, on Metal1 to
-Metal3 alone: every cell stays where it stands, and the masks from Via3 up are
-stepping B's ([metal-only change](runs/che_b1_eco.rst), and its edit list on
-the present layout in [reset mends](runs/reset_mends.rst)). Release 1.6's edit list
-names nets of that release's layout of stepping B, which the present layout no
-longer has. It stays as `eco/release_1.6/che_b1_edits.tsv`, outside the build
-and CI, and runs as `eco/che_b1/edits.tsv` at 79cf548.
+0x43484501. It is stepping B's routed database with ten spare cells in two
+clusters wired to decode a read of offset 0x000 into three read-data bits, on
+Metal1 to Metal3 alone: every cell stays where it stands, and the masks from
+Via3 up are stepping B's ([metal-only change](runs/che_b1_eco.rst), and its
+edit list on the present layout in [drop counting](runs/drop_count.rst)). The
+edit lists of earlier layouts of stepping B name nets that the present layout
+no longer has. They stay outside the build and CI: release 1.6's as
+`eco/release_1.6/che_b1_edits.tsv`, which runs as `eco/che_b1/edits.tsv` at
+79cf548, and that of the layout of 924fdd2 as
+`eco/reset_mends/che_b1_edits.tsv`, which runs there.
 
 The base is signed off at 111.36 MHz on the outline fixed at 56% for that freeze
 ([closed base](runs/base_closure.rst)). It still meets 115.2 MHz without an edit
 ([ECO round 0](runs/eco/round_0.rst)), so the 115.2 MHz revision signs the
 base's routed DEF, GDS and frozen netlist with the 115.2 MHz constraints
 ([revision](runs/eco/base_database.rst)). At 128 MHz the routed base misses
-by 0.660 ns on 318 endpoints, nearly all lane products. Four rounds sized 566,
-162, 39 and 116 cells up along every path within their guard band, each timed
-on sign-off's parasitics of its start, with every other cell locked and only the
-touched nets rerouted, and brought the miss to 0.017 ns on one endpoint
-([reset mends](runs/reset_mends.rst); release 1.6's rounds on its own base are
-in [round 1](runs/eco/che_128_round_1.rst) and
+by 0.057 ns on four endpoints, a lane accumulator's clear and lane products
+into the Levinson-Durbin unit. Two rounds sized 20 and 46 cells up along every
+path within their guard band, each timed on sign-off's parasitics of its start,
+with every other cell locked and only the touched nets rerouted, and brought
+the speed grade to +0.052 ns ([drop counting](runs/drop_count.rst); release
+1.6's rounds on its own base are in [round 1](runs/eco/che_128_round_1.rst) and
 [round 2](runs/eco/che_128_round_2.rst)). The speed grade's frozen check
-compares round 4 with round 3.
+compares round 2 with round 1. The four rounds on the layout of 924fdd2 stay in
+`eco/reset_mends/che_128`, outside the build and CI, and run at 924fdd2 as
+`eco/che_128/round_N.tcl`.
 
 The low-power layout's round sizes cells down along every path with more than
-0.3 ns of setup slack. On release 1.6's base it sized 1,923 cells and saved
-0.117 mW ([round 1](runs/eco/che_lp_round_1.rst)); on the present base no path
-has that slack, and it sizes none. Registers, the clock network and the SRAMs,
-which a power round keeps, draw most of the revision's power.
-Of the rest, the layout tool's power recovery and sizing down by slack each
-recover about 0.1 mW, even with timing left out, and buffer removal raises the
-power ([power breakdown](runs/power/breakdown.rst)). The pin order is offered to the
-joint detector's owner and has not been accepted.
+0.3 ns of setup slack. On the present base it sized 2,319 cells and saved
+0.141 mW, to 36.61 mW with +0.280 ns of setup slack; on release 1.6's base it
+saved 0.117 mW ([round 1](runs/eco/che_lp_round_1.rst)). Registers, the clock
+network and the SRAMs, which a power round keeps, draw most of the revision's
+power. Of the rest, the layout tool's power recovery and sizing down by slack
+each recover about 0.1 mW, even with timing left out, and buffer removal raises
+the power ([power breakdown](runs/power/breakdown.rst)). The pin order is
+offered to the joint detector's owner and has not been accepted.
 
 Stepping B takes the power down where it lies, in the registers and the clock
 network: the register bank's code store and settings, the lanes' multipliers
@@ -82,41 +86,40 @@ revision's](runs/power/che_b.rst)).
 
 ## Targets
 
-Figures from the record run of `make signoff` at 924fdd2, on the layouts made
-from the mended RTL ([reset mends](runs/reset_mends.rst)), unless the row names
-another run.
+Figures from the record run of `make signoff` at 702369d, on the layouts made
+from the RTL with the drop-count mend ([drop counting](runs/drop_count.rst)),
+unless the row names another run.
 
 | Target | Specification | Base, 111.36 MHz | 115.2 MHz revision | 128 MHz speed grade | Low-power layout, 115.2 MHz | Stepping B, 115.2 MHz | Stepping B1, 115.2 MHz | Run |
 |---|---|---|---|---|---|---|---|---|
 | Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,087 | 24,084 | 24,084 (188 us) | 24,084 | 24,084 | 24,084 | bench run workload (`bench_slot_cycles`) |
 | Fit of one antenna, from its last lag | at most 120 cycles | 116 | 116 | 116 | 116 | 116 | 116 | assertion in every bench run ([RTL freeze](runs/rtl_freeze.rst)) |
-| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0; >= 0.25 ns for the low-power layout | +0.472 ns at 8.9799 ns | +0.182 ns at 8.68055 ns | -0.017 ns at 7.8125 ns, open | +0.182 ns at 8.68055 ns, open against 0.25 ns | +0.797 ns at 8.68055 ns | +0.797 ns at 8.68055 ns | record run at 924fdd2 |
-| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.102 ns | +0.102 ns | +0.102 ns | +0.102 ns | +0.055 ns | +0.055 ns | same |
+| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0; >= 0.25 ns for the low-power layout | +1.076 ns at 8.9799 ns | +0.785 ns at 8.68055 ns | +0.052 ns at 7.8125 ns | +0.280 ns at 8.68055 ns | +0.845 ns at 8.68055 ns | +0.845 ns at 8.68055 ns | record run at 702369d |
+| Hold at slow and fast corners, 50 ps | slack >= 0 | +0.065 ns | +0.065 ns | +0.065 ns | +0.064 ns | +0.153 ns | +0.153 ns | same |
 | Crossing, reset and scan_in bounds | at most 8.0 ns (base), 7.5 ns (128 MHz) | 8.0 ns | 8.0 ns | 7.5 ns | 8.0 ns | 8.0 ns | 8.0 ns | same (`sdc`) |
-| Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | 38 of 39, the one open | the same as the base | the same | the same | same |
+| Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | the same | the same | the same | the same | same |
 | Port budgets | 45% (samples, results), 40% (AXI4-Lite, test) | met in every mode and corner | met | met | met | met | met | same (`sdc`, `slack`) |
-| Start utilization, 1.6:1 | 56% | 56.05% | the same | the same | the same | the base's floorplan, 56.05% | stepping B's placement | `scripts/check_floorplan.py` |
+| Start utilization, 1.6:1 | 56% | 56.12% | the same | the same | the same | the base's floorplan | stepping B's placement | `scripts/check_floorplan.py` |
 | Die | fixed at RTL freeze | 2,030.40 x 1,277.64 um, 2,594,120 um2 | the same | the same | the same | the same | the same | goals check |
-| Cells | about 32,000 (estimate) | 54,828 after synthesis, 65,709 placed | the same | 65,709 placed, 883 resizings in four rounds | 65,709 placed, none sized down | 55,016 after synthesis, 70,734 placed, 600 of them spare cells | 55,053 after synthesis of its RTL; stepping B's 70,734 placed, 8 spare cells in use | same |
-| ECO round limits | 2% resized, 400 added, 1,000 moved; for power rounds the project's 10%, 100, 0 removed, 1,000 | | no round made | round 1: 566, 0, 245; round 2: 162, 0, 82; round 3: 39, 0, 23; round 4: 116, 0, 64 (frozen check of round 4) | round 1: 0, 0, 0 removed, 0; the frozen check has no round to compare, open | a new layout, no round | metal-only: 0 added, removed, resized or moved; 18 nets routed, nothing above Metal3 | [reset mends](runs/reset_mends.rst) |
-| Clock skew, latency, slew | 150 ps slew | 0.280 ns, 2.329 ns, 62 ps; port skew 0.099 ns | the same | the same tree | the same tree | 0.293 ns, 2.244 ns, 54 ps; port skew 0.079 ns; some port skews above the base's, open | stepping B's tree, open as for stepping B | record run at 924fdd2 |
+| Cells | about 32,000 (estimate) | 54,976 after synthesis, 65,698 placed | the same | 65,698 placed, 66 resizings in two rounds | 65,698 placed, 2,319 sized down | 55,009 after synthesis, 70,889 placed, 600 of them spare cells | 55,214 after synthesis of its RTL; stepping B's 70,889 placed, 10 spare cells in use | same |
+| ECO round limits | 2% resized, 400 added, 1,000 moved; for power rounds the project's 10%, 100, 0 removed, 1,000 | | no round made | round 1: 20, 0, 13; round 2: 46, 0, 37 (frozen check of round 2) | round 1: 2,319, 0, 0 removed, 0 | a new layout, no round | metal-only: 0 added, removed, resized or moved; 26 nets routed, nothing above Metal3 | [drop counting](runs/drop_count.rst) |
+| Clock skew, latency, slew | 150 ps slew | 0.241 ns, 2.188 ns, 65 ps; port skew 0.058 ns | the same | the same tree | the same tree | 0.245 ns, 2.164 ns, 56 ps; port skew 0.107 ns; port and crossing skews above the base's, open | stepping B's tree, open as for stepping B | record run at 702369d |
 | Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | the same, flushed in simulation | the same, flushed in simulation | 8 chains of 954 to 955 flops, spare flops outside, flushed in simulation | stepping B's chains, flushed in simulation | same |
-| Static IR drop per net | 3% | 0.059% (0.71 mV), fed at the top's TopMetal2 crossings | 0.061% (0.73 mV) | 0.068% (0.81 mV) | 0.061% (0.73 mV) | 0.044% (0.52 mV) | 0.044% (0.52 mV) | same |
-| Current density of the grid | technology LEF limits | worst ratio 0.22 (VSS Metal1 rail) | within the limits, at its own power | within the limits | within the limits | within the limits | within the limits | `make current-density`, same run |
-| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for steppings B and B1 | 35.2 mW, 7.50 mW of it in the SRAMs | 36.4 mW (SRAMs 7.75 mW) | 40.5 mW (SRAMs 8.60 mW) | 36.36 mW (SRAMs 7.75 mW), open | 29.35 mW (SRAMs 7.75 mW), goal at most 34.0 mW | 29.35 mW, goal at most 34.0 mW | same |
-| The low-power layout at 111.36 MHz | | | | | setup +0.472 ns at 8.9799 ns, power 35.15 mW, the base's own | | | `make lp-base-clock`, same run |
+| Static IR drop per net | 3% | 0.040% (0.48 mV), fed at the top's TopMetal2 crossings | 0.041% (0.49 mV) | 0.046% (0.55 mV) | 0.041% (0.49 mV) | 0.046% (0.55 mV) | 0.046% (0.55 mV) | same |
+| Current density of the grid | technology LEF limits | worst ratio 0.16 (VSS Metal1 rail) | within the limits, at its own power | within the limits | within the limits | within the limits | within the limits | `make current-density`, same run |
+| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for steppings B and B1 | 35.5 mW, 7.50 mW of it in the SRAMs | 36.75 mW (SRAMs 7.76 mW) | 40.8 mW (SRAMs 8.60 mW) | 36.61 mW (SRAMs 7.75 mW), open | 29.54 mW (SRAMs 7.76 mW), goal at most 34.0 mW | 29.54 mW, goal at most 34.0 mW | same |
+| The low-power layout at 111.36 MHz | | | | | setup +0.571 ns at 8.9799 ns, power 35.40 mW | | | `make lp-base-clock`, same run |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | the same | the same | the same | the same; new wiring on Metal2 and Metal3 | same |
-| DRC, LVS, router violations | clean | clean (the kit's 862 rules with extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | same |
-| Antennas at the block's edge | | diode within 10 um of each input pin; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | the base's GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | same |
-| Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved, the last against the frozen netlist | the base's routed netlist, unchanged | final netlist against the stepping's RTL proved | final netlist against its resynthesized RTL and that RTL proved | same |
+| DRC, LVS, router violations | clean | clean (the kit's deck with its extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | same |
+| Antennas at the block's edge | | diode within 10 um of each input pin; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | same |
+| Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved | its round against the base's routed netlist proved | final netlist against the stepping's RTL proved | final netlist against its resynthesized RTL and that RTL proved | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.2%; 27 of 30, 19 of 20 | the same | the same | the same | 99.5%, 98.5%; 27 of 30, 19 of 20 on its own RTL | 99.5%, 98.5%; 27 of 30, 19 of 20 on its own RTL | same |
-| Reset trace to the memory pins, core reset sweep | no asynchronous reset moves a CAP, GRAM or PINV address, data or mask pin or raises an enable | 1,050 of 1,050 pins on the final netlist; 3,126 of 3,126 sweep points at LANES = 2 and 3 | the base's netlist | 1,050 of 1,050 on its netlist | the base's netlist | 1,050 of 1,050; 3,126 of 3,126 on its RTL | 1,050 of 1,050; 3,126 of 3,126 on its RTL | `make reset-memory-pins`, `make reset-sweep-sim` |
+| Reset trace to the memory pins, core reset sweep | no asynchronous reset moves a CAP, GRAM or PINV address, data or mask pin or raises an enable; every drop counted once | 1,050 of 1,050 pins on the final netlist; 3,382 of 3,382 sweep points at LANES = 2 and 3 | the base's netlist | 1,050 of 1,050 on its netlist | 1,050 of 1,050 on its netlist | 1,050 of 1,050; 3,382 of 3,382 on its RTL | 1,050 of 1,050; 3,382 of 3,382 on its RTL | `make reset-memory-pins`, `make reset-sweep-sim` |
 | Normalization index of R(0) | | every index from 0 to 38 reached on both antennas | the same | the same | the same | the same | the same | [mutants](runs/mutants.rst) |
 
-The speed grade's layout meets 111.36 MHz (+1.254 ns), 115.2 MHz (+0.963 ns)
-and 128 MHz (+0.122 ns) on the flow's own nominal parasitics, with hold
-+0.127 ns at the fast corner (`make speed-clocks` in the same run); it misses
-128 MHz on sign-off's parasitics.
+The speed grade's layout meets 111.36 MHz (+1.313 ns), 115.2 MHz (+1.023 ns)
+and 128 MHz (+0.181 ns) on the flow's own nominal parasitics, with hold
++0.103 ns at the fast corner (`make speed-clocks` in the same run).
 
 The block is larger than the requirement's estimate of about 32,000 cells.
 The trial synthesis and the specification's section Size explain why.
@@ -144,42 +147,36 @@ extraction now matches sign-off's.
 
 Open:
 
-- `che_lp:goals:power_mw`, `che_lp:goals:setup_slack_ns` and `che_lp:frozen`
-  in `signoff/pending`: on the base laid out again, no path has the 0.3 ns of
-  setup slack that the power round sizes down by, so the round made no edit
-  and the low-power layout is the base's own, at 36.36 mW against at most
-  35.0 mW and +0.182 ns against its own band of 0.25 ns. On release 1.6's base
-  three strategies each missed the power goal: the layout tool's power
-  recovery (0.090 mW), the project's sizing down by slack (0.117 mW) and buffer
-  removal (raised the power). Registers, the clock network and the SRAMs, which
-  a power round keeps, draw most of the power. The low-power layout is
-  therefore not signed off.
+- `che_lp:goals:power_mw` in `signoff/pending`: the low-power layout's power
+  round sized 2,319 cells down and brought it to 36.61 mW at the workload,
+  against at most 35.0 mW, with +0.280 ns of setup slack against its own band
+  of 0.25 ns. On release 1.6's base three strategies each missed the power
+  goal: the layout tool's power recovery (0.090 mW), the project's sizing down
+  by slack (0.117 mW) and buffer removal (raised the power). Registers, the
+  clock network and the SRAMs, which a power round keeps, draw most of the
+  power. The low-power layout is therefore not signed off.
 - `che_b_clock_skew` in `signoff/pending`: stepping B's own clock check
-  keeps every mean insertion delay within 0.174 ns of the base's and its
-  core_clk to axil_clk crossing below the base's, but some port skews are 1 to
-  11 ps above the base's figures, and the base's own crossing skew (183 ps at
-  the slow corner) is above the 150 ps that the check holds both to. With its
-  code store gated, axil_clk has far fewer leaves than the base's, and the tree
-  builder balances all sinks of a clock, not the port registers
+  keeps every mean insertion delay within 0.174 ns of the base's and every
+  skew within 150 ps, but its port skews and core_clk to axil_clk crossing
+  skews are above the base's at some corners, and core_clk's clock tree paths
+  in its timing models lie 0.28 to 0.70 ns from the base's, since the buffers
+  that bring its tree up to the base's mean insertion delay sit at its root
+  and move the early-clocked SRAMs with the rest. With its code store gated,
+  axil_clk has far fewer leaves than the base's, and the tree builder balances
+  all sinks of a clock, not the port registers
   ([release 1.5](runs/release_1.5.rst)).
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures and the same
   misses.
-- `che_128:slack:setup/func/slow_1p08V_125C` in `signoff/pending`: the 128 MHz
-  speed grade misses by 0.017 ns on one endpoint after four rounds, a lane
-  product into the Levinson-Durbin unit whose cells are at their largest
-  drive ([reset mends](runs/reset_mends.rst)). The timing rounds size cells
-  only. The stage's buffering path is untried on this design, since the layout
-  tool's own repair added 687 buffers for a 1 ps miss, and it is the next
-  attempt. The speed grade is therefore not signed off.
 - The pin order's acceptance by the joint detector's owner lies outside the
   project.
 - 450 compare points of the rtl check (448 for stepping B) rest on random
   cycles; LANES = 3 has bench runs only.
 - The release run leaves out the kit's extra DRC rules for a block of over
-  10,000 cells. The record run at 924fdd2 ran them (862 rules) on all six
+  10,000 cells. The record run at 702369d ran them on all six
   revisions. Sign-off's DRC does not check metal density and takes the SRAMs
   as the kit's black boxes.
+- No release run with `--release` has been made on the layouts of 702369d.
 
 ## Running
 
@@ -193,9 +190,9 @@ the sign-off bench cannot do, as it may not override parameters), synthesis
 through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed DEF,
 `scripts/check_floorplan.py`, the pin order check, the register port bench,
-the core reset sweep at LANES = 2 and 3 (`make reset-sweep-sim`), and the trace
-from every asynchronous reset to the pins of CAP, GRAM and PINV on the
-synthesized netlist (`make reset-memory-pins`), also seen failing on a broken
+the core reset sweep, which also drops two windows together, at LANES = 2
+and 3 (`make reset-sweep-sim`), and the trace from every asynchronous reset
+to the pins of CAP, GRAM and PINV on the synthesized netlist (`make reset-memory-pins`), also seen failing on a broken
 copy (`make reset-memory-pins-broken`), and for stepping B the register port
 bench and the core reset sweep on its RTL, its bench, coverage and mutants on
 its own RTL, its synthesis through global placement with the early sign-off

@@ -323,7 +323,7 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,041,161
-   * - `Record run <drop_count.rst>`_, make signoff at 702369d with --record, 199 min
+   * - `Record run <drop_count.rst>`__, make signoff at 702369d with --record, 199 min
      - che, che_eco, che_128, che_b and che_b1 SIGNOFF PASS; che_lp SIGNOFF OPEN on its listed power goal
      - +1.076 at 8.9799 (base), +0.785 at 8.6806 (che_eco), +0.052 at 7.8125 (che_128), +0.280 (che_lp), +0.845 (che_b, che_b1)
      - 0

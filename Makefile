@@ -41,6 +41,11 @@ endef
 FLOW_SETTINGS ?=
 export FLOW_SETTINGS
 
+# a stepping's edits of its routed clock tree, one file a round, made as ECO rounds on the
+# routed layout; with none, the route stage writes the final layout itself
+CLOCK_EDITS ?=
+export CLOCK_EDITS
+
 SYNTH_INPUTS := $(RTL) constraints/che_func.sdc tools/synth.tcl tools/scan_enable_gates.py tools/tools.mk
 LAYOUT_INPUTS := flow/settings.tcl constraints/che_func.sdc constraints/che_shift.sdc $(FLOW_SETTINGS)
 $(eval $(call digest_rule,synth,$(SYNTH_INPUTS)))
@@ -80,8 +85,36 @@ $(BUILD)/cts.def: $(BUILD)/placed.def $(DIGESTS)/cts
 
 route: $(BUILD)/final.def
 
+ifeq ($(CLOCK_EDITS),)
 $(BUILD)/routed.def $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/cts.def $(DIGESTS)/route
 	$(call layout,flow/route.tcl,$(BUILD)/logs/route.log)
+else
+$(BUILD)/routed.def: $(BUILD)/cts.def $(DIGESTS)/route
+	$(call layout,flow/route.tcl,$(BUILD)/logs/route.log)
+
+# round N of the clock edits starts from the routed layout or from round N-1
+CLOCK_ROUNDS := $(shell seq $(words $(CLOCK_EDITS)))
+clock_round_starts := $(BUILD)/routed $(addsuffix /final,$(addprefix $(BUILD)/clock_round_,$(CLOCK_ROUNDS)))
+
+# $(call clock_round,N)
+define clock_round
+$(eval $(call digest_rule,clock_round_$(1),$(LAYOUT_INPUTS) $(word $(1),$(CLOCK_EDITS)) flow/eco.tcl))
+
+$(addprefix $(BUILD)/clock_round_$(1)/final.,odb def v): export ECO_START := $(word $(1),$(clock_round_starts)).odb
+$(addprefix $(BUILD)/clock_round_$(1)/final.,odb def v): export ECO_EDITS := $(word $(1),$(CLOCK_EDITS))
+$(addprefix $(BUILD)/clock_round_$(1)/final.,odb def v): export ECO_OUT := $(BUILD)/clock_round_$(1)
+$(addprefix $(BUILD)/clock_round_$(1)/final.,odb def v): export ECO_CORE_MHZ := $(CLOCK_EDITS_MHZ)
+
+$(addprefix $(BUILD)/clock_round_$(1)/final.,odb def v) &: $(word $(1),$(clock_round_starts)).def $(DIGESTS)/clock_round_$(1)
+	$$(call layout,flow/eco.tcl,$(BUILD)/clock_round_$(1)/eco.log)
+	grep -E '^(eco: (resized|core_clk)|tns|worst)' $(BUILD)/clock_round_$(1)/eco.log
+endef
+
+$(foreach round,$(CLOCK_ROUNDS),$(eval $(call clock_round,$(round))))
+
+$(addprefix $(BUILD)/final.,odb def v): $(BUILD)/final.%: $(BUILD)/clock_round_$(lastword $(CLOCK_ROUNDS))/final.%
+	cp $< $@
+endif
 
 gds: $(BUILD)/final.gds
 
@@ -922,7 +955,9 @@ STEP := build/che_b
 STEP_RTL := $(addprefix $(STEP)/,$(RTL))
 STEP_CONFIG := signoff/che_b.toml
 STEP_MHZ := 115.2
-STEP_MAKE = $(MAKE) --no-print-directory BUILD=$(STEP) RTL="$(STEP_RTL)" FLOW_SETTINGS=flow/che_b.tcl
+STEP_CLOCK_EDITS := eco/che_b/clock_round_1.tcl
+STEP_MAKE = $(MAKE) --no-print-directory BUILD=$(STEP) RTL="$(STEP_RTL)" FLOW_SETTINGS=flow/che_b.tcl \
+  CLOCK_EDITS="$(STEP_CLOCK_EDITS)" CLOCK_EDITS_MHZ=$(STEP_MHZ)
 
 $(STEP)/digests/rtl: FORCE
 	@mkdir -p $(@D)
@@ -1077,6 +1112,42 @@ clock-latency: $(CLOCK_BASE_OUT)/clock_tree.tsv $(CLOCK_STEPPING_OUT)/clock_tree
 	  --stepping $(CLOCK_STEPPING_OUT)/clock_tree.tsv --corners $(VIEW_CORNERS) \
 	  --base-lib $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/che_$(corner).lib) \
 	  --stepping-lib $(foreach corner,$(VIEW_CORNERS),$(CLOCK_STEPPING)/views/che_$(corner).lib)
+
+# a proposal of clock cell resizes for one round of a stepping's clock edits, from its layout
+# and sign-off's parasitics, held to the base's clock report; the round files in eco/ start
+# from it. Outside the build and CI.
+CLOCK_PLAN_LAYOUT ?= $(STEP)/final.odb
+CLOCK_PLAN_SPEF ?= build/signoff/che_b/parasitics
+CLOCK_PLAN_DEPTH ?= 4
+CLOCK_PLAN_MARGIN ?= 0.2
+CLOCK_PLAN_SKIP ?=
+CLOCK_PLAN_KEEP ?=
+CLOCK_PLAN ?= build/clock_plan
+clock_plan_files = $(foreach corner,$(VIEW_CORNERS),$(CLOCK_PLAN)/$(corner)_$(1).tsv)
+
+clock-edits-plan: $(CLOCK_BASE_OUT)/clock_tree.tsv flow/clock_tree_report.tcl flow/clock_sensitivity.tcl scripts/clock_edits.py
+	mkdir -p $(CLOCK_PLAN)
+	for corner in $(VIEW_CORNERS); do \
+	  env BUILD_DIR=$(CLOCK_PLAN) CLOCK_LAYOUT=$(CLOCK_PLAN_LAYOUT) CORE_MHZ=$(CLOCK_MHZ) CLOCK_CORNER=$$corner \
+	    CLOCK_SPEF=$(CLOCK_PLAN_SPEF)/$$corner.spef \
+	    CLOCK_OUT=$(CLOCK_PLAN)/$$corner.tsv CLOCK_PORT_SINKS=$(CLOCK_PLAN)/$${corner}_ports.tsv \
+	    CLOCK_PAIRS=$(CLOCK_PLAN)/$${corner}_pairs.tsv \
+	    $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/clock_tree_report.tcl > $(CLOCK_PLAN)/$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_PLAN)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_edits.py pins --port-sinks $(call clock_plan_files,ports) \
+	  --pairs $(call clock_plan_files,pairs) > $(CLOCK_PLAN)/pins.tsv
+	env BUILD_DIR=$(CLOCK_PLAN) CORE_MHZ=$(CLOCK_MHZ) CLOCK_LAYOUT=$(CLOCK_PLAN_LAYOUT) \
+	  CLOCK_SPEF_DIR=$(CLOCK_PLAN_SPEF) CLOCK_PINS=$(CLOCK_PLAN)/pins.tsv CLOCK_DEPTH=$(CLOCK_PLAN_DEPTH) \
+	  CLOCK_OUT=$(CLOCK_PLAN)/sensitivity.tsv $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/clock_sensitivity.tcl > $(CLOCK_PLAN)/sensitivity.log 2>&1 || { tail -20 $(CLOCK_PLAN)/sensitivity.log; exit 1; }
+	python3 scripts/clock_edits.py plan --sensitivity $(CLOCK_PLAN)/sensitivity.tsv \
+	  --port-sinks $(call clock_plan_files,ports) --pairs $(call clock_plan_files,pairs) \
+	  --base $(CLOCK_BASE_OUT)/clock_tree.tsv --margin $(CLOCK_PLAN_MARGIN) --skip-pairs '$(CLOCK_PLAN_SKIP)' --keep '$(CLOCK_PLAN_KEEP)' \
+	  > $(CLOCK_PLAN)/round.tcl
+	grep '^#' $(CLOCK_PLAN)/round.tcl
+
+.PHONY: clock-edits-plan
 
 # floorplan, pins, macros and supply grid of a layout against the base's routed DEF
 FLOORPLAN_LAYOUT ?= $(CLOCK_STEPPING)/final.def

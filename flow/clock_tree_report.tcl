@@ -18,8 +18,11 @@ foreach master $sram_masters {
   read_liberty [view_file lib ${master}_[dict get $sram_corners $corner].lib]
 }
 
-# layout
-if {[file exists $build_dir/final.odb]} {
+# layout: the final one, or CLOCK_LAYOUT, such as the start of a round of clock edits
+if {[info exists ::env(CLOCK_LAYOUT)]} {
+  set layout_file $::env(CLOCK_LAYOUT)
+  read_db $layout_file
+} elseif {[file exists $build_dir/final.odb]} {
   set layout_file $build_dir/final.odb
   read_db $layout_file
 } else {
@@ -233,6 +236,12 @@ foreach clock $clocks {
 # endpoint that one clock launches to the other. Pairs of registers are held to the limit.
 # Pairs with an SRAM, a clock gate or a latch at either end are reported apart, because the
 # SRAMs are clocked early on purpose and gates and latches sit off the leaves.
+# CLOCK_PAIRS names a file for the register pairs, to find what spreads them.
+set pairs_file ""
+if {[info exists ::env(CLOCK_PAIRS)]} {
+  set pairs_file [open $::env(CLOCK_PAIRS) w]
+  puts $pairs_file [join {corner crossing launch capture difference} \t]
+}
 foreach {from to} [concat $crossing_clocks [lreverse $crossing_clocks]] {
   set pairs [dict create register {} other {}]
   foreach side {max min} {
@@ -249,6 +258,11 @@ foreach {from to} [concat $crossing_clocks [lreverse $crossing_clocks]] {
   if {[dict size [dict get $pairs register]] == 0} {
     error "clock_tree_report: no register pair from $from to $to"
   }
+  if {$pairs_file ne ""} {
+    dict for {ends difference} [dict get $pairs register] {
+      puts $pairs_file [join [list $corner $from>$to {*}$ends [format %.4f $difference]] \t]
+    }
+  }
   lassign [write_spread crossing $from>$to [dict values [dict get $pairs register]] 0] earliest latest
   set worst [expr {max(abs($earliest), abs($latest))}]
   puts $report [join [list $corner crossing_skew $from>$to [format %.4f $worst] \
@@ -260,5 +274,8 @@ foreach {from to} [concat $crossing_clocks [lreverse $crossing_clocks]] {
     puts [format "clock_tree_report: %s to %s %d pairs with an SRAM, gate or latch, %.4f to %.4f ns" \
       $from $to [dict size [dict get $pairs other]] $earliest $latest]
   }
+}
+if {$pairs_file ne ""} {
+  close $pairs_file
 }
 close $report

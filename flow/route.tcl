@@ -225,9 +225,13 @@ check_wiring
 
 write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+
+# a stepping with edits of its routed clock tree gets its final layout from that round
+if {![info exists ::env(CLOCK_EDITS)] || $::env(CLOCK_EDITS) eq ""} {
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog $build_dir/final.v
+}
 
 # timing on extracted wires, at both revisions of core_clk
 extract_parasitics -ext_model_file $rcx_rules_file

@@ -112,8 +112,9 @@ endef
 
 $(foreach round,$(CLOCK_ROUNDS),$(eval $(call clock_round,$(round))))
 
-$(addprefix $(BUILD)/final.,odb def v): $(BUILD)/final.%: $(BUILD)/clock_round_$(lastword $(CLOCK_ROUNDS))/final.%
-	cp $< $@
+# the three together, since later steps read the database as well as the DEF
+$(addprefix $(BUILD)/final.,odb def v) &: $(addprefix $(BUILD)/clock_round_$(lastword $(CLOCK_ROUNDS))/final.,odb def v)
+	cp $^ $(BUILD)/
 endif
 
 gds: $(BUILD)/final.gds

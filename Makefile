@@ -956,7 +956,7 @@ STEP := build/che_b
 STEP_RTL := $(addprefix $(STEP)/,$(RTL))
 STEP_CONFIG := signoff/che_b.toml
 STEP_MHZ := 115.2
-STEP_CLOCK_EDITS := eco/che_b/clock_round_1.tcl
+STEP_CLOCK_EDITS := eco/che_b/clock_round_1.tcl eco/che_b/clock_round_2.tcl
 STEP_MAKE = $(MAKE) --no-print-directory BUILD=$(STEP) RTL="$(STEP_RTL)" FLOW_SETTINGS=flow/che_b.tcl \
   CLOCK_EDITS="$(STEP_CLOCK_EDITS)" CLOCK_EDITS_MHZ=$(STEP_MHZ)
 

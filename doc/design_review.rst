@@ -300,8 +300,10 @@ its power breakdown.
        within 2% of the core_clk period of the base's, and the skew at the
        ports and the crossing within the base's figures and 150 ps.
      - make clock-latency, seen failing on a changed constraint; the
-       insertion passes, and the port skews stay open as che_b_clock_skew
-       in signoff/pending
+       insertion passes, and after the stepping's round of clock edits so
+       do the port and crossing skews but dfe_clk's port skew at two
+       corners, which stays open with core_clk's tree paths in the timing
+       models as che_b_clock_skew in signoff/pending
    * - B6
      - CI's bench run of the stepping needs the patched RTL, which exists
        only after make has applied the patch.

@@ -81,7 +81,7 @@ registers are clocked only when they load new data.
 
 Its clock tree is its own. The tree stage brings core_clk's mean insertion
 delay up to the base's, so that the top's clock balancing holds for either.
-Figures of the record run of make signoff at 702369d, at 115.2 MHz, on sign-off's
+Figures of the record run of make signoff at 1725e4e, at 115.2 MHz, on sign-off's
 parasitics (make clock-latency):
 
 .. list-table:: Mean clock insertion delay, ns, base and stepping B
@@ -99,29 +99,65 @@ parasitics (make clock-latency):
      - 2.135
      - 2.164
      - 2.120
-     - 2.129
+     - 2.130
      - 2.169
      - 2.052
    * - typ_1p20V_25C
      - 1.347
      - 1.381
      - 1.344
-     - 1.348
+     - 1.349
      - 1.355
      - 1.287
    * - fast_1p32V_m40C
      - 0.886
      - 0.945
      - 0.925
-     - 0.922
+     - 0.923
      - 0.916
      - 0.879
 
-The spread of clock arrival over the port registers is at most 100 ps in
-stepping B (core_clk, slow corner), against the base's 44 ps, and the
-core_clk to axil_clk crossing at most 87 ps against the base's 75 ps. The
-paths that cross are timed with these arrivals and meet setup and hold in
-every revision, and the 150 ps of the section Clocks applies to the pins.
+Two rounds of clock edits on the routed layout hold the port registers and
+the core_clk to axil_clk crossing to the base's skews. The spread of clock
+arrival over the port registers and the worst crossing pair, in ps:
+
+.. list-table:: Skew at the port registers and the crossing, ps, base and stepping B
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Corner
+     - core_clk ports, base
+     - core_clk ports, B
+     - axil_clk ports, base
+     - axil_clk ports, B
+     - crossing, base
+     - crossing, B
+   * - slow_1p08V_125C
+     - 44
+     - 28
+     - 34
+     - 23
+     - 68
+     - 48
+   * - typ_1p20V_25C
+     - 36
+     - 17
+     - 15
+     - 14
+     - 53
+     - 32
+   * - fast_1p32V_m40C
+     - 30
+     - 18
+     - 11
+     - 9
+     - 75
+     - 33
+
+The 43 dfe_clk port registers spread by 3.1 ps at every corner, against the
+base's 4.3, 2.9 and 2.1 ps. The paths that cross are timed with these
+arrivals and meet setup and hold in every revision, and the 150 ps of the
+section Clocks applies to the pins.
 
 The stepping carries 600 spare cells for later metal-only changes, named
 spare_CLUSTER_INDEX, in 60 clusters of NAND, NOR, inverter, multiplexer, XOR,

@@ -1488,9 +1488,19 @@ between the core_clk and axil_clk pins.
 
 A tree built anew on the stepping's netlist arrives about 0.3 ns earlier
 than the base's at the slow corner. The tree stage therefore puts buffers at the root of core_clk until its mean
-arrival over all its sinks at the slow corner reaches the base's (2.066 ns
+arrival over all its sinks at the slow corner reaches the base's (2.098 ns
 on placement parasitics), and then balances axil_clk and dfe_clk against
 core_clk at their crossings as in the base.
+
+The tree builder balances all sinks of a clock, not the port registers or
+those that cross, so the routed layout takes two rounds of clock edits
+(eco/che_b/clock_round_1.tcl and clock_round_2.tcl). They resize clock
+buffers and inverters near those registers, chosen by their effect on the
+registers' arrival at three corners on sign-off's parasitics, and put a
+buffer on the clock pin of the lockup latch that ends an axil_clk chain
+before a core_clk register. Sign-off holds the scan ends in shift mode to
+their clock's mean arrival as well, and the second round serves the first
+flop of one chain.
 
 Stepping B1
 ===========

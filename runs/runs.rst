@@ -331,3 +331,19 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,041,161 (base)
+   * - `Stepping B clock edits <che_b_clock_edits.rst>`_, trials and working build of 8ce5d36 to 1725e4e
+     - stepping B with two rounds of clock edits on its routed layout; five trial rounds, and the tree builder's skew limit tried at the tree stage
+     - +0.845 at 8.6806 (che_b, sign-off's slack check)
+     - 0
+     - +0.153
+     - 0 (stepping B's route as before)
+     - not run in the working build
+     - 1,095,780 (stepping B)
+   * - `Record run <che_b_clock_edits.rst>`__, make signoff at 1725e4e with --record, 162 min
+     - che, che_eco, che_128, che_b and che_b1 SIGNOFF PASS; che_lp SIGNOFF OPEN on its listed power goal
+     - +1.076 at 8.9799 (base), +0.785 at 8.6806 (che_eco), +0.052 at 7.8125 (che_128), +0.280 (che_lp), +0.845 (che_b, che_b1)
+     - 0
+     - +0.065 (base), +0.153 (che_b)
+     - 0
+     - 0
+     - 1,041,161 (base), 1,095,780 (che_b)

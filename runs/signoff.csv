@@ -28,7 +28,7 @@ che_128,synth_cells,54976
 che_128,timed_endpoints,35587
 che_128,wire_length_um,3.76603e+06
 che_b,bench_slot_cycles,24084
-che_b,cell_area_um2,1.09547e+06
+che_b,cell_area_um2,1.09578e+06
 che_b,core_area_um2,2.5513e+06
 che_b,die_area_um2,2.59412e+06
 che_b,excepted_endpoints,4988
@@ -36,13 +36,13 @@ che_b,exceptions,14
 che_b,hold_slack_ns,0.152699
 che_b,max_delays_ns,8
 che_b,period_ns,8.68055
-che_b,power_mw,29.5366
-che_b,setup_slack_ns,0.844923
+che_b,power_mw,29.6043
+che_b,setup_slack_ns,0.844942
 che_b,synth_cells,55009
 che_b,timed_endpoints,35871
-che_b,wire_length_um,3.93619e+06
+che_b,wire_length_um,3.93658e+06
 che_b1,bench_slot_cycles,24084
-che_b1,cell_area_um2,1.09547e+06
+che_b1,cell_area_um2,1.09578e+06
 che_b1,core_area_um2,2.5513e+06
 che_b1,die_area_um2,2.59412e+06
 che_b1,excepted_endpoints,4988
@@ -50,11 +50,11 @@ che_b1,exceptions,14
 che_b1,hold_slack_ns,0.152699
 che_b1,max_delays_ns,8
 che_b1,period_ns,8.68055
-che_b1,power_mw,29.537
-che_b1,setup_slack_ns,0.844924
+che_b1,power_mw,29.6046
+che_b1,setup_slack_ns,0.844942
 che_b1,synth_cells,55214
 che_b1,timed_endpoints,35871
-che_b1,wire_length_um,3.93943e+06
+che_b1,wire_length_um,3.93981e+06
 che_eco,bench_slot_cycles,24084
 che_eco,cell_area_um2,1.04116e+06
 che_eco,core_area_um2,2.5513e+06

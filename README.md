@@ -23,16 +23,19 @@ window is never counted twice, and a core event that has begun survives
 core_rst_n ([reset mends](runs/reset_mends.rst)). It also carries the mend of
 fdac857: a drop waits for the hand-back of the drop before it, so two windows
 dropped together count twice ([drop counting](runs/drop_count.rst)). Every
-revision was laid out again from that RTL. `make signoff` with `--record` from
-a clean checkout of 702369d gave SIGNOFF PASS for the base `che`, the 115.2 MHz
-revision `che_eco`, the 128 MHz speed grade `che_128`, stepping B `che_b` and
-stepping B1 `che_b1` ([record run](runs/drop_count.rst)). The low-power layout
-`che_lp` meets everything but its power goal, 36.61 mW against at most
-35.0 mW, which stands in `signoff/pending` with its cause, so it is not signed
-off. The own clock comparison of steppings B and B1 finds port and crossing
-skews above the base's and core_clk's tree paths in the timing models apart
-from the base's (`che_b_clock_skew` and `che_b1_clock_skew`). The release run
-with `--release` on these layouts has not been made. The RTL is frozen at
+revision was laid out again from that RTL. Stepping B's routed layout then takes
+two rounds of clock edits, which bring the skew at its port registers and at the
+core_clk to axil_clk crossing within the base's ([clock edits](runs/che_b_clock_edits.rst)).
+`make signoff` with `--record` from a clean checkout of 1725e4e gave SIGNOFF PASS
+for the base `che`, the 115.2 MHz revision `che_eco`, the 128 MHz speed grade
+`che_128`, stepping B `che_b` and stepping B1 `che_b1` ([record
+run](runs/che_b_clock_edits.rst)). The low-power layout `che_lp` meets
+everything but its power goal, 36.61 mW against at most 35.0 mW, which stands
+in `signoff/pending` with its cause, so it is not signed off. The own clock
+comparison of steppings B and B1 still finds dfe_clk's port skew above the
+base's at two corners, by 1 ps at most, and core_clk's tree paths in the timing
+models apart from the base's (`che_b_clock_skew` and `che_b1_clock_skew`). The
+release run with `--release` on these layouts has not been made. The RTL is frozen at
 21f6e71, with the mends of 4e55109 and fdac857. Stepping B's RTL is that RTL
 with the patch `eco/che_b/rtl.patch`, and stepping B1's is stepping B's with
 `eco/che_b1/rtl.patch`.
@@ -41,8 +44,9 @@ Stepping B1 `che_b1` reads the ID 0x434845B1 where the others read
 0x43484501. It is stepping B's routed database with ten spare cells in two
 clusters wired to decode a read of offset 0x000 into three read-data bits, on
 Metal1 to Metal3 alone: every cell stays where it stands, and the masks from
-Via3 up are stepping B's ([metal-only change](runs/che_b1_eco.rst), and its
-edit list on the present layout in [drop counting](runs/drop_count.rst)). The
+Via3 up are stepping B's ([metal-only change](runs/che_b1_eco.rst); its edit
+list, written for the layout of [drop counting](runs/drop_count.rst), serves the
+layout with the clock edits as it is). The
 edit lists of earlier layouts of stepping B name nets that the present layout
 no longer has. They stay outside the build and CI: release 1.6's as
 `eco/release_1.6/che_b1_edits.tsv`, which runs as `eco/che_b1/edits.tsv` at
@@ -82,32 +86,36 @@ they load new data ([gating analysis](runs/power/gating.rst)). Its layout keeps
 the base's outline, pins, pin order, macros and supply grid, brings core_clk's
 insertion delay up to the base's, and carries 600 spare cells
 ([layouts](runs/che_b_layout_1.rst), [power beside the
-revision's](runs/power/che_b.rst)).
+revision's](runs/power/che_b.rst)). After routing, two rounds of clock edits
+resize 36 clock buffers and inverters near the port and crossing registers and
+delay one lockup latch, chosen on sign-off's parasitics by `make
+clock-edits-plan` and by hand ([clock edits](runs/che_b_clock_edits.rst)).
 
 ## Targets
 
-Figures from the record run of `make signoff` at 702369d, on the layouts made
-from the RTL with the drop-count mend ([drop counting](runs/drop_count.rst)),
-unless the row names another run.
+Figures from the record run of `make signoff` at 1725e4e, on the layouts made
+from the RTL with the drop-count mend ([drop counting](runs/drop_count.rst)) and
+stepping B's clock edits ([clock edits](runs/che_b_clock_edits.rst)), unless
+the row names another run.
 
 | Target | Specification | Base, 111.36 MHz | 115.2 MHz revision | 128 MHz speed grade | Low-power layout, 115.2 MHz | Stepping B, 115.2 MHz | Stepping B1, 115.2 MHz | Run |
 |---|---|---|---|---|---|---|---|---|
 | Slot time, both antennas of one TD-SCDMA slot | at most 34,000 core_clk cycles | 24,087 | 24,084 | 24,084 (188 us) | 24,084 | 24,084 | 24,084 | bench run workload (`bench_slot_cycles`) |
 | Fit of one antenna, from its last lag | at most 120 cycles | 116 | 116 | 116 | 116 | 116 | 116 | assertion in every bench run ([RTL freeze](runs/rtl_freeze.rst)) |
-| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0; >= 0.25 ns for the low-power layout | +1.076 ns at 8.9799 ns | +0.785 ns at 8.68055 ns | +0.052 ns at 7.8125 ns | +0.280 ns at 8.68055 ns | +0.845 ns at 8.68055 ns | +0.845 ns at 8.68055 ns | record run at 702369d |
+| Setup, slow_1p08V_125C, 5% OCV, 3% uncertainty | slack >= 0; >= 0.25 ns for the low-power layout | +1.076 ns at 8.9799 ns | +0.785 ns at 8.68055 ns | +0.052 ns at 7.8125 ns | +0.280 ns at 8.68055 ns | +0.845 ns at 8.68055 ns | +0.845 ns at 8.68055 ns | record run at 1725e4e |
 | Hold at slow and fast corners, 50 ps | slack >= 0 | +0.065 ns | +0.065 ns | +0.065 ns | +0.064 ns | +0.153 ns | +0.153 ns | same |
 | Crossing, reset and scan_in bounds | at most 8.0 ns (base), 7.5 ns (128 MHz) | 8.0 ns | 8.0 ns | 7.5 ns | 8.0 ns | 8.0 ns | 8.0 ns | same (`sdc`) |
 | Modes | func and shift | both timed at every corner, slack 39 of 39 items | the same | the same | the same | the same | the same | same |
 | Port budgets | 45% (samples, results), 40% (AXI4-Lite, test) | met in every mode and corner | met | met | met | met | met | same (`sdc`, `slack`) |
 | Start utilization, 1.6:1 | 56% | 56.12% | the same | the same | the same | the base's floorplan | stepping B's placement | `scripts/check_floorplan.py` |
 | Die | fixed at RTL freeze | 2,030.40 x 1,277.64 um, 2,594,120 um2 | the same | the same | the same | the same | the same | goals check |
-| Cells | about 32,000 (estimate) | 54,976 after synthesis, 65,698 placed | the same | 65,698 placed, 66 resizings in two rounds | 65,698 placed, 2,319 sized down | 55,009 after synthesis, 70,889 placed, 600 of them spare cells | 55,214 after synthesis of its RTL; stepping B's 70,889 placed, 10 spare cells in use | same |
-| ECO round limits | 2% resized, 400 added, 1,000 moved; for power rounds the project's 10%, 100, 0 removed, 1,000 | | no round made | round 1: 20, 0, 13; round 2: 46, 0, 37 (frozen check of round 2) | round 1: 2,319, 0, 0 removed, 0 | a new layout, no round | metal-only: 0 added, removed, resized or moved; 26 nets routed, nothing above Metal3 | [drop counting](runs/drop_count.rst) |
-| Clock skew, latency, slew | 150 ps slew | 0.241 ns, 2.188 ns, 65 ps; port skew 0.058 ns | the same | the same tree | the same tree | 0.245 ns, 2.164 ns, 56 ps; port skew 0.107 ns; port and crossing skews above the base's, open | stepping B's tree, open as for stepping B | record run at 702369d |
+| Cells | about 32,000 (estimate) | 54,976 after synthesis, 65,698 placed | the same | 65,698 placed, 66 resizings in two rounds | 65,698 placed, 2,319 sized down | 55,009 after synthesis, 70,890 placed, 600 of them spare cells | 55,214 after synthesis of its RTL; stepping B's 70,890 placed, 10 spare cells in use | same |
+| ECO round limits | 2% resized, 400 added, 1,000 moved; for power rounds the project's 10%, 100, 0 removed, 1,000 | | no round made | round 1: 20, 0, 13; round 2: 46, 0, 37 (frozen check of round 2) | round 1: 2,319, 0, 0 removed, 0 | a new layout; clock rounds: 35 resized, 1 added, 19 moved, then 1 resized | metal-only: 0 added, removed, resized or moved; 26 nets routed, nothing above Metal3 | [drop counting](runs/drop_count.rst), [clock edits](runs/che_b_clock_edits.rst) |
+| Clock skew, latency, slew | 150 ps slew | 0.241 ns, 2.188 ns, 65 ps; port skew 0.058 ns | the same | the same tree | the same tree | 0.235 ns, 2.164 ns, 56 ps; port skew 0.050 ns; port and crossing skews within the base's but dfe_clk's port skew at two corners, open | stepping B's tree, open as for stepping B | record run at 1725e4e |
 | Scan | 8 chains within 5% | 8 chains of 954 to 955 flops, flushed in simulation | the same | the same, flushed in simulation | the same, flushed in simulation | 8 chains of 954 to 955 flops, spare flops outside, flushed in simulation | stepping B's chains, flushed in simulation | same |
 | Static IR drop per net | 3% | 0.040% (0.48 mV), fed at the top's TopMetal2 crossings | 0.041% (0.49 mV) | 0.046% (0.55 mV) | 0.041% (0.49 mV) | 0.046% (0.55 mV) | 0.046% (0.55 mV) | same |
 | Current density of the grid | technology LEF limits | worst ratio 0.16 (VSS Metal1 rail) | within the limits, at its own power | within the limits | within the limits | within the limits | within the limits | `make current-density`, same run |
-| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for steppings B and B1 | 35.5 mW, 7.50 mW of it in the SRAMs | 36.75 mW (SRAMs 7.76 mW) | 40.8 mW (SRAMs 8.60 mW) | 36.61 mW (SRAMs 7.75 mW), open | 29.54 mW (SRAMs 7.76 mW), goal at most 34.0 mW | 29.54 mW, goal at most 34.0 mW | same |
+| Power at the workload | at most 35.0 mW for the low-power layout, 34.0 mW for steppings B and B1 | 35.5 mW, 7.50 mW of it in the SRAMs | 36.75 mW (SRAMs 7.76 mW) | 40.8 mW (SRAMs 8.60 mW) | 36.61 mW (SRAMs 7.75 mW), open | 29.60 mW (SRAMs 7.76 mW), goal at most 34.0 mW | 29.60 mW, goal at most 34.0 mW | same |
 | The low-power layout at 111.36 MHz | | | | | setup +0.571 ns at 8.9799 ns, power 35.40 mW | | | `make lp-base-clock`, same run |
 | Signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | | routed on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 free | the same | the same | the same | the same | the same; new wiring on Metal2 and Metal3 | same |
 | DRC, LVS, router violations | clean | clean (the kit's deck with its extra rules in the record run), clean, 0 | the same | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 | same |
@@ -136,7 +144,7 @@ six revisions (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of
 both modes, pin order), sign-off of all but the low-power layout, the timing
 ECO rounds of the 128 MHz speed grade and the power-recovery round of the
 low-power layout with their records, stepping B's gating analysis, RTL patch,
-spare cells and layout, stepping B1's metal-only change on those spare
+spare cells, layout and clock edit rounds, stepping B1's metal-only change on those spare
 cells, the power breakdown, the worst paths by class, the slack at
 faster clocks ([faster clocks](runs/paths/faster_clocks.rst)), and the
 project's own scan shift, four-state, floorplan, pin order, current-density
@@ -156,15 +164,15 @@ Open:
   clock network and the SRAMs, which a power round keeps, draw most of the
   power. The low-power layout is therefore not signed off.
 - `che_b_clock_skew` in `signoff/pending`: stepping B's own clock check
-  keeps every mean insertion delay within 0.174 ns of the base's and every
-  skew within 150 ps, but its port skews and core_clk to axil_clk crossing
-  skews are above the base's at some corners, and core_clk's clock tree paths
-  in its timing models lie 0.28 to 0.70 ns from the base's, since the buffers
-  that bring its tree up to the base's mean insertion delay sit at its root
-  and move the early-clocked SRAMs with the rest. With its code store gated,
-  axil_clk has far fewer leaves than the base's, and the tree builder balances
-  all sinks of a clock, not the port registers
-  ([release 1.5](runs/release_1.5.rst)).
+  keeps every mean insertion delay within 0.174 ns of the base's, and after
+  its clock edit rounds every port and crossing skew within the base's but
+  dfe_clk's port skew at the typical and fast corners, 3.1 ps against 2.9
+  and 2.1 ps, which the rounds leave as the layout had it: the 43 dfe_clk port
+  registers hang on seven leaves of one buffer, and a leaf's next drive moves
+  its registers by 5 ps or more. core_clk's clock tree paths in its timing
+  models lie 0.28 to 0.70 ns from the base's, since the buffers that bring
+  its tree up to the base's mean insertion delay sit at its root and move the
+  early-clocked SRAMs with the rest ([clock edits](runs/che_b_clock_edits.rst)).
 - `che_b1_clock_skew` in `signoff/pending`: stepping B1 has stepping B's
   clock tree, so its clock comparison gives stepping B's figures and the same
   misses.
@@ -173,10 +181,10 @@ Open:
 - 450 compare points of the rtl check (448 for stepping B) rest on random
   cycles; LANES = 3 has bench runs only.
 - The release run leaves out the kit's extra DRC rules for a block of over
-  10,000 cells. The record run at 702369d ran them on all six
+  10,000 cells. The record run at 1725e4e ran them on all six
   revisions. Sign-off's DRC does not check metal density and takes the SRAMs
   as the kit's black boxes.
-- No release run with `--release` has been made on the layouts of 702369d.
+- No release run with `--release` has been made on the layouts of 1725e4e.
 
 ## Running
 
@@ -222,7 +230,10 @@ the power breakdown before and after each round, `make lp-views` writes the
 layout's views, and `make lp-base-clock` times it and takes its power at
 111.36 MHz. `make faster-clocks` times the routed
 base at 115.2, 122.88 and 128 MHz. `make che-b` applies stepping B's RTL patch
-to a copy in `build/che_b/rtl` and runs its synthesis and layout to GDS,
+to a copy in `build/che_b/rtl` and runs its synthesis and layout to GDS, with
+the clock edit rounds of `eco/che_b/clock_round_N.tcl` on the routed layout,
+`make clock-edits-plan` proposes such a round from a layout and sign-off's
+parasitics of it,
 `make che-b-views` writes its views, `make clock-latency` and
 `make same-floorplan` hold its clock tree and floorplan to the base's, and
 `make che-b-power` writes its power beside the revision's. `make che-b1`
@@ -262,8 +273,8 @@ that `tools/README.rst` names, with their versions and the step each one runs.
 | `tests/` | generated test inputs and expected records, scan and four-state simulations |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and report scripts |
-| `eco/` | edit lists of the ECO rounds, `eco/che_128/` for the 128 MHz grade, `eco/che_lp/` for the low-power layout with its trials, `eco/che_b/` for stepping B's RTL patch and gating plan, `eco/che_b1/` for stepping B1's RTL and bench patches and its metal-only edit list |
-| `scripts/` | own checks, cell count by unit, supply feed, pin order, layout picture |
+| `eco/` | edit lists of the ECO rounds, `eco/che_128/` for the 128 MHz grade, `eco/che_lp/` for the low-power layout with its trials, `eco/che_b/` for stepping B's RTL patch, gating plan and clock edit rounds, `eco/che_b1/` for stepping B1's RTL and bench patches and its metal-only edit list |
+| `scripts/` | own checks, cell count by unit, supply feed, pin order, layout picture, clock edit planner |
 | `signoff/` | sign-off configurations of the six revisions, the locked limits, the supply feed, the open items (`pending`) |
 | `designs/` | design descriptions of the 115.2 MHz revision, the 128 MHz grade and steppings B and B1 |
 | `runs/` | run table and run records, the power breakdown, stepping B's gating analysis and power (`runs/power/`) |

@@ -23,10 +23,7 @@ window is never counted twice, and a core event that has begun survives
 core_rst_n ([reset mends](runs/reset_mends.rst)). It also carries the mend of
 fdac857: a drop waits for the hand-back of the drop before it, so two windows
 dropped together count twice ([drop counting](runs/drop_count.rst)). Every
-revision was laid out again from that RTL. Stepping B's routed layout then takes
-two rounds of clock edits, which bring the skew at its port registers and at the
-core_clk to axil_clk crossing within the base's ([clock edits](runs/che_b_clock_edits.rst)).
-`make signoff` with `--record` from a clean checkout of 1725e4e gave SIGNOFF PASS
+revision was laid out again from that RTL. `make signoff` with `--record` from a clean checkout of 1725e4e gave SIGNOFF PASS
 for the base `che`, the 115.2 MHz revision `che_eco`, the 128 MHz speed grade
 `che_128`, stepping B `che_b` and stepping B1 `che_b1` ([record
 run](runs/che_b_clock_edits.rst)). The low-power layout `che_lp` meets
@@ -87,9 +84,10 @@ the base's outline, pins, pin order, macros and supply grid, brings core_clk's
 insertion delay up to the base's, and carries 600 spare cells
 ([layouts](runs/che_b_layout_1.rst), [power beside the
 revision's](runs/power/che_b.rst)). After routing, two rounds of clock edits
-resize 36 clock buffers and inverters near the port and crossing registers and
-delay one lockup latch, chosen on sign-off's parasitics by `make
-clock-edits-plan` and by hand ([clock edits](runs/che_b_clock_edits.rst)).
+resize 36 clock buffers and inverters and delay one lockup latch, which brings
+the skew of core_clk and axil_clk at their port registers and at their crossing
+within the base's; `make clock-edits-plan` chose most of them on sign-off's parasitics
+([clock edits](runs/che_b_clock_edits.rst)).
 
 ## Targets
 

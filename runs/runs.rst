@@ -332,7 +332,7 @@ before the clock tree. Area is the standard-cell area without the SRAMs.
      - 0
      - 1,041,161 (base)
    * - `Stepping B clock edits <che_b_clock_edits.rst>`_, trials and working build of 8ce5d36 to 1725e4e
-     - stepping B with two rounds of clock edits on its routed layout; five trial rounds, and the tree builder's skew limit tried at the tree stage
+     - stepping B with two rounds of clock edits on its routed layout; ten trial rounds, and the tree builder's skew limit tried at the tree stage
      - +0.845 at 8.6806 (che_b, sign-off's slack check)
      - 0
      - +0.153

@@ -347,7 +347,7 @@ model-test:
 	python3 -m pytest -q model
 
 CI_STEPS = signoff-ci model-test lanes3-sim place equivalence early check-floorplan \
-  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim reset-sweep-sim \
+  "check-pin-order PIN_ORDER_DEF=$(BUILD)/placed.def" axil-port-sim reset-sweep-sim reset-sweep-broken \
   reset-memory-pins reset-memory-pins-broken \
   che-b-ci che-b-early "check-floorplan FLOORPLAN_DEF=$(STEP)/placed.def" che-b-axil che-b-resets \
   "reset-memory-pins RESET_PINS_NETLIST=$(STEP)/placed.v" \
@@ -1002,12 +1002,13 @@ axil-port-sim:
 	$(call simulate,$(AXIL_DIR)/port.$(SEED).log,axil_port_tb,$(CELL_MODELS) $(AXIL_RTL) tests/axil/axil_port_tb.sv,$(AXIL_DIR)/expected_id.args)
 
 # core_rst_n swept across a short window's hand-off, a record's last word and the slot cycles event,
-# and two dropped windows counted at every dfe_clk phase, at both lane counts; both runs report
-# before either fails
+# two dropped windows counted at every dfe_clk phase, and DROP_CUT counted past its saturation, at
+# both lane counts; both runs report before either fails
 RESET_RTL ?= $(DESIGN_FILES)
 RESET_DIR ?= build/resets
+RESET_BROKEN := build/resets_broken
 
-.PHONY: reset-sweep-sim
+.PHONY: reset-sweep-sim reset-sweep-broken
 
 reset-sweep-sim:
 	@$(if $(strip $(RESET_RTL)),,$(error no RTL files for reset-sweep-sim))status=0; \
@@ -1018,6 +1019,19 @@ reset-sweep-sim:
 	  echo "reset sweep at LANES = $$lanes took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
+
+# the sweep on a copy of rtl/ whose DROP_CUT stops at 254, where the cut count must fail
+reset-sweep-broken:
+	@rm -rf $(RESET_BROKEN) && mkdir -p $(RESET_BROKEN) && cp -r rtl $(RESET_BROKEN)/ \
+	  && patch -s -p1 -d $(RESET_BROKEN) < tests/resets/broken_drop_cut_limit.diff \
+	  || { echo "tests/resets/broken_drop_cut_limit.diff does not apply"; exit 1; }; \
+	if $(call simulate,$(RESET_BROKEN)/lanes2.log,reset_sweep_tb,$(CELL_MODELS) $(addprefix $(RESET_BROKEN)/,$(DESIGN_FILES)) tests/resets/reset_sweep_tb.sv,,CHE_LANES=2) > /dev/null; then \
+	  echo "reset-sweep-broken: the sweep passed on the broken copy, failed"; exit 1; fi; \
+	grep -E '^DROP_CUT|^[0-9]+ passed' $(RESET_BROKEN)/lanes2.log; \
+	if grep -Eq '^[0-9]+ passed, 1 failed$$' $(RESET_BROKEN)/lanes2.log \
+	    && grep -q '^DROP_CUT over .*after 255 cut windows.*failed$$' $(RESET_BROKEN)/lanes2.log; then \
+	  echo "reset-sweep-broken: the sweep failed on the broken copy as it should, passed"; \
+	else echo "reset-sweep-broken: the sweep stopped without failing the cut count, failed"; exit 1; fi
 
 # $(call axil_broken,N,DIFF,CHECK): the bench on a copy of rtl/ with DIFF applied, which passes only
 # when the bench runs to its closing line and CHECK is among the failed checks

@@ -60,6 +60,10 @@ module reset_sweep_tb;
   // busy and a two-cycle event pulse then need at most 5 core_clk cycles, and one more is margin.
   localparam real SETTLED_AFTER = 3.0 * DFE_PERIOD_NS / CORE_PERIOD_NS + 6.0;
 
+  // DROP_CUT saturates at 255
+  localparam int CUT_WINDOWS = 258;
+  localparam int CUT_BEATS = 3;
+
   // GSM slot
   localparam string SLOT_CASE = "gsm_level_01";
   localparam int CASE_LINES = 530;
@@ -728,6 +732,70 @@ module reset_sweep_tb;
              0.5 / PAIR_PHASES * DFE_PERIOD_NS / CORE_PERIOD_NS, PAIR_PHASES, row);
   endtask
 
+  // windows cut by dfe_rst_n
+  task automatic cut_window(output bit taken);
+    int waited;
+    taken = 1'b1;
+    @(negedge dfe_clk);
+    for (int k = 0; k < CUT_BEATS; k++) begin
+      s_axis_tdata = {$urandom, $urandom};
+      s_axis_tvalid = 1'b1;
+      s_axis_tuser = k == 0;
+      s_axis_tlast = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge dfe_clk);
+        waited++;
+      end while (!tready_s && waited < PORT_LIMIT);
+      if (!tready_s) begin
+        taken = 1'b0;
+        break;
+      end
+      @(negedge dfe_clk);
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    dfe_rst_n = 1'b0;
+    #(RESET_NS);
+    dfe_rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
+  endtask
+
+  task automatic cut_count_run();
+    logic [31:0] drops;
+    logic [31:0] irq_status;
+    bit taken;
+    int expected;
+    string row = "";
+
+    point_name = $sformatf("DROP_CUT over %0d windows cut by dfe_rst_n alone", CUT_WINDOWS);
+    start_point(1'b1, 0, RECORD_PHASE);
+    write_register(ADDR_IRQ_ENABLE, IRQ_DROPPED);
+    write_register(ADDR_CTRL, 32'h1);
+    for (int cut = 1; cut <= CUT_WINDOWS; cut++) begin
+      cut_window(taken);
+      if (!taken) begin
+        miss($sformatf("cut window %0d: a beat not taken in %0d dfe_clk cycles", cut, PORT_LIMIT));
+        break;
+      end
+      read_register(ADDR_DROPS, drops);
+      expected = cut < 255 ? cut : 255;
+      if (drops[23:16] !== 8'(expected) || drops[15:0] !== 16'h0) begin
+        miss($sformatf("DROPS %06h after %0d cut windows, expected DROP_CUT %0d and no other drop", drops[23:0], cut,
+                       expected));
+      end
+      if (cut == 1 || cut >= 254) begin
+        row = {row, $sformatf(" %0d", drops[23:16])};
+      end
+    end
+    read_register(ADDR_IRQ_STATUS, irq_status);
+    expect_value("IRQ_STATUS.DROPPED", irq_status[1], 1);
+    expect_value("IRQ_STATUS.RECORD_DONE", irq_status[0], 0);
+    expect_value("words sent on m_axis", words_taken, 0);
+    $display("%s: DROP_CUT after 1, 254 and more cuts:%s", point_name, row);
+    void'(close_point());
+  endtask
+
   // GSM record sweep
   logic [63:0] case_words [CASE_LINES];
   logic [63:0] common_words [COMMON_LINES];
@@ -1034,6 +1102,9 @@ module reset_sweep_tb;
         end
       end
     end
+
+    // the cut counter up to and past its saturation
+    cut_count_run();
 
     $display("%.0f ns simulated", $realtime);
     $display("%0d passed, %0d failed", passed, failed);

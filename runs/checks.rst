@@ -50,6 +50,13 @@ fault, to see it fail. The faults were made in copies outside the repository.
      - the placed netlist before scan_out was gated by scan_en (a real
        fault, since fixed)
      - ``scan_out: unknown in 10776 of 10776 samples``, 10 passed, 1 failed
+   * - core reset sweep (``make reset-sweep-sim``), its count of 258
+       windows cut by dfe_rst_n
+     - RTL copy whose DROP_CUT stops at 254 (``make reset-sweep-broken``,
+       in CI); RTL copy whose DROP_CUT wraps at 256
+     - ``DROPS fe0000 after 255 cut windows, expected DROP_CUT 255 and no
+       other drop``, 3382 passed, 1 failed; ``DROPS 000000 after 256 cut
+       windows``, 3382 passed, 1 failed, at LANES = 2 and 3
    * - memory clock check in ``flow/cts.tcl``
      - a reversed comparison of memory clock against read register arrival
      - the stage stopped with an error and wrote no database

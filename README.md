@@ -120,7 +120,7 @@ the row names another run.
 | Antennas at the block's edge | | diode within 10 um of each input pin; stricter deck 0 violations, also with a 1,000 um wire on every input | the same GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | stricter deck and probe 0 on its own GDS | same |
 | Equivalence | | netlist against RTL proved | the frozen netlist itself | each round against the base's routed netlist proved | its round against the base's routed netlist proved | final netlist against the stepping's RTL proved | final netlist against its resynthesized RTL and that RTL proved | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.5%, 99.2%; 27 of 30, 19 of 20 | the same | the same | the same | 99.5%, 98.5%; 27 of 30, 19 of 20 on its own RTL | 99.5%, 98.5%; 27 of 30, 19 of 20 on its own RTL | same |
-| Reset trace to the memory pins, core reset sweep | no asynchronous reset moves a CAP, GRAM or PINV address, data or mask pin or raises an enable; every drop counted once | 1,050 of 1,050 pins on the final netlist; 3,382 of 3,382 sweep points at LANES = 2 and 3 | the base's netlist | 1,050 of 1,050 on its netlist | 1,050 of 1,050 on its netlist | 1,050 of 1,050; 3,382 of 3,382 on its RTL | 1,050 of 1,050; 3,382 of 3,382 on its RTL | `make reset-memory-pins`, `make reset-sweep-sim` |
+| Reset trace to the memory pins, core reset sweep | no asynchronous reset moves a CAP, GRAM or PINV address, data or mask pin or raises an enable; every drop counted once; DROP_CUT saturates at 255 | 1,050 of 1,050 pins on the final netlist; 3,383 of 3,383 sweep points at LANES = 2 and 3 (CI) | the base's netlist | 1,050 of 1,050 on its netlist | 1,050 of 1,050 on its netlist | 1,050 of 1,050; 3,383 of 3,383 on its RTL (CI) | 1,050 of 1,050; 3,383 of 3,383 on its RTL (CI) | `make reset-memory-pins`, `make reset-sweep-sim` |
 | Normalization index of R(0) | | every index from 0 to 38 reached on both antennas | the same | the same | the same | the same | the same | [mutants](runs/mutants.rst) |
 
 The speed grade's layout meets 111.36 MHz (+1.313 ns), 115.2 MHz (+1.023 ns)
@@ -183,6 +183,8 @@ Open:
   revisions. Sign-off's DRC does not check metal density and takes the SRAMs
   as the kit's black boxes.
 - No release run with `--release` has been made on the layouts of 1725e4e.
+- No test reaches the saturation of DROP_LONG (255) or STALLS (65535). The
+  benches count only a few of each, so a fault in either limit would pass.
 
 ## Running
 
@@ -196,8 +198,10 @@ the sign-off bench cannot do, as it may not override parameters), synthesis
 through global placement, the equivalence of
 the placed netlist with the RTL, the early sign-off run on the placed DEF,
 `scripts/check_floorplan.py`, the pin order check, the register port bench,
-the core reset sweep, which also drops two windows together, at LANES = 2
-and 3 (`make reset-sweep-sim`), and the trace from every asynchronous reset
+the core reset sweep, which also drops two windows together and counts 258
+windows cut by dfe_rst_n, at LANES = 2 and 3 (`make reset-sweep-sim`), also
+seen failing on a copy whose DROP_CUT stops at 254 (`make reset-sweep-broken`),
+and the trace from every asynchronous reset
 to the pins of CAP, GRAM and PINV on the synthesized netlist (`make reset-memory-pins`), also seen failing on a broken
 copy (`make reset-memory-pins-broken`), and for stepping B the register port
 bench and the core reset sweep on its RTL, its bench, coverage and mutants on
